@@ -158,7 +158,6 @@ module lm_lock_core
     ) u_window (
         .clk        (clk),
         .rst_n      (rst_n),
-        .test_enable(test_enable),
         .read_op    (read_op),
         .access_op  (access_op),
         .compare_op (compare_op),
@@ -390,20 +389,26 @@ module lm_lock_core
         .gnt_tag  (gnt_tag)
     );
 
-    // events
+    // Events are registered beside the decide logic and again on their way
+    // to the counters in the register block, whose distance from decide
+    // made this the slowest path of the block.
+    event_t core_events;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            core_events <= '0;
             events <= '0;
         end else begin
-            events.acquire <= acq_valid && acq_ready;
-            events.release_ <= rel_valid && rel_ready;
-            events.grant <= grant_sent;
-            events.wait_ <= waits;
-            events.replay <= decide_op.valid && (decide_op.kind == OP_REPLAY);
-            events.retry <= retries;
-            events.dropped <= dropped;
-            events.drop_tag <= decide_op.tag;
-            events.drop_stripe <= drop_stripe;
+            core_events.acquire <= acq_valid && acq_ready;
+            core_events.release_ <= rel_valid && rel_ready;
+            core_events.grant <= grant_sent;
+            core_events.wait_ <= waits;
+            core_events.replay <= decide_op.valid && (decide_op.kind == OP_REPLAY);
+            core_events.retry <= retries;
+            core_events.dropped <= dropped;
+            core_events.drop_tag <= decide_op.tag;
+            core_events.drop_stripe <= drop_stripe;
+            events <= core_events;
         end
     end
 

@@ -10,7 +10,6 @@ module lm_window
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
-    input  logic                      test_enable,
 
     // issued operation, cycle 2
     input  op_t                       read_op,
@@ -94,16 +93,11 @@ module lm_window
     entry_t [BANKS-1:0] early_way1;
     logic [BANKS-1:0]   early_hit0;
     logic [BANKS-1:0]   early_hit1;
-    logic               compare_clk;
 
-    lm_clock_gate u_compare_gate (
-        .clk        (clk),
-        .enable     (stage4.valid),
-        .test_enable(test_enable),
-        .gated_clk  (compare_clk)
-    );
-
-    always_ff @(posedge compare_clk or negedge rst_n) begin
+    // These registers load every cycle. A clock gate on them served 268
+    // registers spread over all four banks, and its branch of the clock tree
+    // set the insertion delay of the whole tree.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             use_deciding <= '0;
             early_way0 <= '0;
