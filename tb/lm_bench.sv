@@ -113,6 +113,7 @@ package lm_bench_pkg;
         longint lk_edges = 0;
         bit acq_ready_seen = 1'b0;
         bit rel_ready_seen = 1'b0;
+        longint rel_ready_edge = 0;
         bit enable_expected = 1'b1;
         longint enable_deadline = 0;
         longint crossing_until = 0;
@@ -184,6 +185,12 @@ package lm_bench_pkg;
                 due_releases.push_back('{cycle + longint'(hold_of[bus.gnt_tag]), bus.gnt_tag});
         endfunction
 
+        // With scan_mode high the reset reaches the logic without the two
+        // synchronizer edges.
+        function int clear_edges();
+            return bus.scan_mode ? CLEAR_EDGES - 2 : CLEAR_EDGES;
+        endfunction
+
         // outputs are judged only once a reset has acted
         bit lock_started = 1'b0;
         bit bus_started = 1'b0;
@@ -206,11 +213,13 @@ package lm_bench_pkg;
                 lk_edges++;
                 if (lk_edges == 1)
                     crossing_until = cycle + CROSSING_CYCLES;
-                if (lk_edges <= CLEAR_EDGES && (bus.acq_ready || bus.rel_ready || bus.gnt_valid))
+                if (lk_edges <= clear_edges() && (bus.acq_ready || bus.rel_ready || bus.gnt_valid))
                     board.error($sformatf("ready or valid output high %0d edges after lk_rst_n rose", lk_edges));
+                if (bus.rel_ready && !rel_ready_seen)
+                    rel_ready_edge = lk_edges;
                 acq_ready_seen |= bus.acq_ready;
                 rel_ready_seen |= bus.rel_ready;
-                if (lk_edges == CLEAR_EDGES + READY_SLACK) begin
+                if (lk_edges == clear_edges() + READY_SLACK) begin
                     if (!rel_ready_seen)
                         board.error("rel_ready did not rise after the table clear");
                     if (enable_expected && !acq_ready_seen)
@@ -1801,6 +1810,7 @@ package lm_bench_pkg;
                                        LAST_DROP, WAITERS};
             longint low;
             longint high;
+            longint functional_edge;
 
             set_exact(1'b0);
             start_traffic();
@@ -1929,12 +1939,31 @@ package lm_bench_pkg;
             traffic_on = 1'b0;
             wait_drained();
             check_counters();
+
+            start_case("scan_mode high: lk_rst_n reaches the lock logic without its synchronizer");
+            lock_reset(3);
+            lk_wait(CLEAR_EDGES + READY_SLACK + 2);
+            functional_edge = rel_ready_edge;
+            bus.scan_mode = 1'b1;
+            lk_wait(2);
+            lock_reset(3);
+            set_exact(1'b1);
+            send_acquire(8'hE7, fresh_stripe(3), 3, 0, 1'b1);
+            send_drop(8'h5D, 22'h2AAAA8, 1);
+            lk_wait(CLEAR_EDGES + READY_SLACK + 2);
+            if (rel_ready_edge != functional_edge - 2)
+                board.error($sformatf("rel_ready rose %0d edges after lk_rst_n with scan_mode high, %0d without",
+                                      rel_ready_edge, functional_edge));
+            wait_drained();
+            check_counters();
+            bus.scan_mode = 1'b0;
         endtask
 
         task test_register_reset();
             ahb_item items[$];
             ahb_item item;
             longint acquires;
+            int held[2];
 
             set_exact(1'b0);
             start_traffic();
@@ -2033,6 +2062,30 @@ package lm_bench_pkg;
                 board.error($sformatf("ACQUIRES right after hresetn reads %0d", items[1].read_data));
             lk_wait(300);
             traffic_on = 1'b0;
+            wait_drained();
+            check_counters();
+
+            start_case("scan_mode high: a STATUS read from the first cycle after hresetn waits two cycles less");
+            for (int mode = 0; mode < 2; mode++) begin
+                bus.scan_mode = mode[0];
+                lk_wait(10);
+                @(negedge bus.hclk);
+                bus.hresetn = 1'b0;
+                repeat (2)
+                    @(negedge bus.hclk);
+                item = new(1'b0, STATUS);
+                ahb_one(item, 1'b1);
+                if (!item.done || item.error || item.read_data[1:0] != 2'b01)
+                    board.error($sformatf("STATUS in the first cycle after hresetn reads 0x%08h with scan_mode %0d",
+                                          item.read_data, mode));
+                held[mode] = item.waits;
+            end
+            bus.scan_mode = 1'b0;
+            if (held[1] != held[0] - 2)
+                board.error($sformatf("STATUS read after hresetn held %0d cycles with scan_mode high, %0d without",
+                                      held[1], held[0]));
+            expect_reg(CTRL, 32'h1);
+            send_acquire(8'h01, fresh_stripe(2), 2, 0, 1'b1);
             wait_drained();
             check_counters();
         endtask

@@ -9,6 +9,9 @@ interface lm_bench_if (
     logic        lk_rst_n = 1'b1;
     logic        hresetn = 1'b1;
 
+    // scan_en stays low, so scan_mode alone bypasses the reset synchronizers
+    logic        scan_mode = 1'b0;
+
     // lock ports
     logic        acq_valid = 1'b0;
     logic        acq_ready;

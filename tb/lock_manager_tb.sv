@@ -46,6 +46,7 @@ module lock_manager_tb;
     logic        gnt_ready = 1'b1;
     logic [7:0]  gnt_tag;
     logic        hresetn = 1'b1;
+    logic        scan_mode = 1'b0;
     logic        hsel = 1'b0;
     logic [7:0]  haddr = '0;
     logic [1:0]  htrans = '0;
@@ -62,6 +63,7 @@ module lock_manager_tb;
     task automatic copy_resets();
         lk_rst_n = bus.lk_rst_n;
         hresetn = bus.hresetn;
+        scan_mode = bus.scan_mode;
     endtask
 
     always @(negedge lk_clk) begin
@@ -107,7 +109,6 @@ module lock_manager_tb;
 
     lock_manager dut (
         .scan_en  (1'b0),
-        .scan_mode(1'b0),
         .scan_in  (8'h00),
         .*
     );
