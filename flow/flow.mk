@@ -41,7 +41,7 @@ define flow_run
 	fi
 endef
 
-.PHONY: FORCE place flow-synth flow-views flow-floorplan flow-global flow-place flow-cts flow-route flow-finish flow-eco
+.PHONY: FORCE place flow-synth flow-views flow-floorplan flow-global flow-place flow-cts flow-route flow-finish flow-handoff flow-eco
 .PHONY: ci-place check-floorplan test-grade flow-clean
 
 # Tool versions count as inputs too
@@ -124,6 +124,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_STAMPS)/finish | $(FLOW_DIR)/5_route.odb
 	$(call flow_run,finish,$(OPENROAD_RUN) flow/lock_manager/finish.tcl)
 
 flow-finish: $(FLOW_DIR)/final.gds
+
+# Hand-off views: abstract, netlist, SDC, GDS, DEF, SPEF, and a timing
+# model for each corner from a session of its own
+$(FLOW_DIR)/handoff/lock_manager.lef: $(FLOW_DIR)/final.gds flow/lock_manager/handoff.tcl
+	$(call flow_run,handoff_fast,HANDOFF_CORNER=fast $(OPENROAD_RUN) flow/lock_manager/handoff.tcl)
+	$(call flow_run,handoff_typical,HANDOFF_CORNER=typical $(OPENROAD_RUN) flow/lock_manager/handoff.tcl)
+	$(call flow_run,handoff_slow,HANDOFF_CORNER=slow $(OPENROAD_RUN) flow/lock_manager/handoff.tcl)
+
+flow-handoff: $(FLOW_DIR)/handoff/lock_manager.lef
 
 # ECO round on the final database, run when an ECO asks for it
 $(FLOW_STAMPS)/eco: FORCE $(FLOW_STAMPS)/finish

@@ -37,6 +37,7 @@ proc scan::driver {net} {
 }
 
 proc scan::input_of {inst} {
+    set inputs {}
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
             lappend inputs $iterm
@@ -207,8 +208,47 @@ proc scan::output_net {inst} {
     return $net
 }
 
-# Connects one chain from scan_in[index] to scan_out[index]. The scan output
-# port loses its tie cell.
+# Removes a net that drives nothing, with every cell that then drives
+# nothing, back to the cone's inputs
+proc scan::remove_dead {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            foreach term [input_of $inst] {
+                if {[$term getNet] ne "NULL"} {
+                    lappend inputs [$term getNet]
+                    $term disconnect
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_dead $input
+    }
+}
+
+# Connects one chain from scan_in[index] to scan_out[index]. The tied
+# output's old driver (a tie cell, and the buffer that synthesis put after
+# it) is removed; the ports get their buffers afterwards with every other
+# port.
 proc scan::connect_chain {chain index} {
     set block [ord::get_db_block]
     set in_port [$block findBTerm scan_in\[$index\]]
@@ -230,18 +270,7 @@ proc scan::connect_chain {chain index} {
     set old [$out_port getNet]
     if {$old ne "NULL"} {
         $out_port disconnect
-        foreach iterm [$old getITerms] {
-            set cell [$iterm getInst]
-            if {[[$cell getMaster] getName] eq [lindex $::tie_cell 0]} {
-                $iterm disconnect
-                if {[llength [lmap term [$cell getITerms] { expr {[$term getNet] ne "NULL" ? $term : [continue]} }]] == 0} {
-                    odb::dbInst_destroy $cell
-                }
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        remove_dead $old
     }
     $out_port connect $net
 }

@@ -13,9 +13,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # on the paths between them needed more repair than it could give.
 set macro_clocks [flow::detach_macro_clocks]
 
+# Clock pins must see at most 150 ps of slew at the typical corner, about
+# 250 ps at the slow one, so the tree is built to that rather than to the
+# SDC's 0.5 ns.
+set_max_transition -clock_path $clock_build_slew [all_clocks]
+
+# Leaf clusters of up to 40 registers within 90 um: with the builder's own
+# choice of 30 within 50 um, every register sat behind one more level.
 # The grade's trunk rule takes the place of the tree builder's own.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -apply_ndr none -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -apply_ndr none -repair_clock_nets
 flow::attach_to_nearest_leaf $macro_clocks
 
 # The tree builder roots each tree at its centre, a long wire from the clock

@@ -8,25 +8,31 @@ source flow/grade.tcl
 set ::clock_tree_built 1
 flow::open_stage 5_route
 
-# Extracted parasitics, max RC at the slow corner and min RC at the fast one
+gate::macros
+gate::supplies [list $power_net $ground_net]
+
+# The database, DEF and netlist are written ahead of extraction, which drops
+# the router's minimum-area patches.
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+flow::save final
+
+# A trunk net may leave its trunk layers for this length (um) at each pin,
+# to reach the cell pins on met1 and li1.
+set trunk_access_length 5.0
+flow::trunk_report $report_dir/clock_trunks.txt grade_clock_trunk $grade::trunk_layers $trunk_access_length
+
+# Extracted parasitics: max RC at the slow corner, min RC at the fast one
+# and nominal RC at the typical one
 define_process_corner -ext_model_index 0 X
-foreach {role rc} {slow max fast min} {
+foreach {role rc} {slow max fast min typical nom} {
     extract_parasitics -ext_model_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
     write_spef $report_dir/final.$role.spef
 }
 foreach role {slow fast} {
     read_spef -corner $role $report_dir/final.$role.spef
 }
-
-gate::macros
-gate::supplies [list $power_net $ground_net]
-# A trunk net may leave its trunk layers for this length (um) at each pin,
-# to reach the cell pins on met1 and li1.
-set trunk_access_length 5.0
-flow::trunk_report $report_dir/clock_trunks.txt grade_clock_trunk $grade::trunk_layers $trunk_access_length
 flow::report_timing_summary final
-write_def $build_dir/final.def
-flow::save final
 
 # The LEF paths of a streamed DEF count from its own folder, so every path
 # given to KLayout is absolute.

@@ -25,6 +25,11 @@ foreach chain [scan::stitch $scan_chains $band *.stage1* $scan_enable] {
     puts "scan: chain $index on $clock, $length flops"
 }
 
+# Every port that switches gets a buffer of its own beside its pin, the
+# scan ports included. Scan enable and scan mode are held by case analysis
+# and are left alone.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # The scan enable is held in both modes, so only its load matters. It is
 # buffered now, from the placed flops, which keeps later repair quick.
 flow::repair_net $scan_enable

@@ -20,7 +20,10 @@ write_db $build_dir/5_global_route.odb
 # scratch. Setup repair here made no progress in fifteen minutes, with or
 # without the router following each change, so setup is closed by the
 # margin given at placement and in the ECO round.
-repair_design
+# Repaired without a margin, the macros' inputs still reached 1.7 ns of
+# slew after routing (limit 1.0), once the diodes and the second global
+# route were in, so slew and capacitance are repaired with a margin.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
@@ -28,7 +31,7 @@ global_connect
 global_route -congestion_iterations 50 -verbose
 
 # Diodes where a net's metal exceeds the antenna ratio
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+repair_antennas $diode_cell -iterations 8 -ratio_margin $antenna_margin
 check_placement -verbose
 
 # Fill and decap cells go in before detailed routing, since cells added to a

@@ -93,6 +93,9 @@ set via_rc {
 set clock_ports {lk_clk hclk}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_build_slew 0.25
+set clock_cluster_size 40
+set clock_cluster_diameter 90
 
 # Routing. Global routing keeps part of each layer free for the detailed
 # router: most of met1 under the cell pins and rails, less higher up.
@@ -101,6 +104,9 @@ set clock_layers met3-met4
 set top_supply_layer met5
 set route_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
 set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 50
+set repair_slew_margin 30
+set repair_cap_margin 20
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 
 # Scan: seven chains on lk_clk and one on hclk, in port order. Within a
@@ -112,5 +118,6 @@ set scan_row_band 100.0
 
 # Placement and repair
 set place_density 0.60
+set port_buffer sky130_fd_sc_hd__buf_4
 set setup_margin 0.05
 set hold_margin 0.05
