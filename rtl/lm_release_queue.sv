@@ -55,13 +55,31 @@ module lm_release_queue
         end
     end
 
+    // The head word is held in its own register, so that the issue stage
+    // reads it straight from flops. Only the late pop chooses between words
+    // that are already known at the start of the cycle.
+    logic [WORD_BITS-1:0]    incoming;
+    logic [WORD_BITS-1:0]    following;
+    logic [WORD_BITS-1:0]    head;
+
+    assign incoming = {rel_stripe, rel_count, rel_tag, rel_stripe[STRIPE_BITS-1:2] + 1'b1};
+    assign following = storage[read_pointer + 1'b1];
+
     always_ff @(posedge clk) begin
         if (push) begin
-            storage[write_pointer] <= {rel_stripe, rel_count, rel_tag, rel_stripe[STRIPE_BITS-1:2] + 1'b1};
+            storage[write_pointer] <= incoming;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            head <= (used > (POINTER_BITS + 1)'(1)) ? following : incoming;
+        end else if (used == '0) begin
+            head <= incoming;
         end
     end
 
     assign head_valid = used != '0;
-    assign {head_stripe, head_count, head_tag, head_upper_next} = storage[read_pointer];
+    assign {head_stripe, head_count, head_tag, head_upper_next} = head;
 
 endmodule
