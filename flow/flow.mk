@@ -100,7 +100,7 @@ place: flow-place
 
 # Clock trees, trunk rule and repair with the trees in place
 $(FLOW_STAMPS)/cts: FORCE $(FLOW_STAMPS)/place
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/place $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/clock.tcl)
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/place $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/clock.tcl flow/lib/clock_tree.tcl)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_STAMPS)/cts | $(FLOW_DIR)/3_place.odb
 	$(call flow_run,cts,$(OPENROAD_RUN) flow/lock_manager/clock.tcl)
@@ -118,7 +118,7 @@ flow-route: $(FLOW_DIR)/5_route.odb
 
 # Final database, DEF and GDS
 $(FLOW_STAMPS)/finish: FORCE $(FLOW_STAMPS)/route
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/finish.tcl flow/lib/trunks.tcl flow/lib/stream.py)
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/finish.tcl flow/lib/stream.py)
 
 $(FLOW_DIR)/final.gds: $(FLOW_STAMPS)/finish | $(FLOW_DIR)/5_route.odb
 	$(call flow_run,finish,$(OPENROAD_RUN) flow/lock_manager/finish.tcl)

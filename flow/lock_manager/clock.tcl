@@ -3,31 +3,22 @@ source flow/lock_manager/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/grade.tcl
+source flow/lib/clock_tree.tcl
 
 flow::open_stage 3_place
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The SRAMs join the register tree once it is built. On the tree builder's
-# own macro tree they were clocked up to 2 ns after the registers, and hold
-# on the paths between them needed more repair than it could give.
-set macro_clocks [flow::detach_macro_clocks]
+# Each clock is built from its sinks up: leaves of up to 40 registers or
+# macro clock pins, then buffers over up to 6 nodes a level. A clock gate
+# drives leaves of its own and stands at the level above the leaves in place
+# of a buffer. On the tree builder's own trees every lk_clk sink arrived
+# after 3.8 ns at the slow corner, and a gated branch set the latest one.
+foreach port $clock_ports {
+    tree::build $port $clock_leaf_limit $clock_branch_limit
+}
 
-# Clock pins must see at most 150 ps of slew at the typical corner, about
-# 250 ps at the slow one, so the tree is built to that rather than to the
-# SDC's 0.5 ns.
-set_max_transition -clock_path $clock_build_slew [all_clocks]
-
-# Leaf clusters of up to 40 registers within 90 um: with the builder's own
-# choice of 30 within 50 um, every register sat behind one more level.
-# The grade's trunk rule takes the place of the tree builder's own.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -apply_ndr none -repair_clock_nets
-flow::attach_to_nearest_leaf $macro_clocks
-
-# The tree builder roots each tree at its centre, a long wire from the clock
+# The tree's top sits at the centre of its sinks, a long wire from the clock
 # pin that the port's own driver took 1.2 ns to charge at the slow corner.
 # A root buffer just inside each clock pin takes that wire instead.
 set block [ord::get_db_block]

@@ -2,7 +2,6 @@
 source flow/lock_manager/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
-source flow/lib/trunks.tcl
 source flow/grade.tcl
 
 set ::clock_tree_built 1
@@ -16,11 +15,6 @@ gate::supplies [list $power_net $ground_net]
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 flow::save final
-
-# A trunk net may leave its trunk layers for this length (um) at each pin,
-# to reach the cell pins on met1 and li1.
-set trunk_access_length 5.0
-flow::trunk_report $report_dir/clock_trunks.txt grade_clock_trunk $grade::trunk_layers $trunk_access_length
 
 # Extracted parasitics: max RC at the slow corner, min RC at the fast one
 # and nominal RC at the typical one

@@ -92,10 +92,8 @@ set via_rc {
 # Clock trees
 set clock_ports {lk_clk hclk}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_build_slew 0.25
-set clock_cluster_size 40
-set clock_cluster_diameter 90
+set clock_leaf_limit 40
+set clock_branch_limit 6
 
 # Routing. Global routing keeps part of each layer free for the detailed
 # router: most of met1 under the cell pins and rails, less higher up.
