@@ -1,0 +1,346 @@
+# Clock nets above the leaf level: layers, routed length and width
+source flow/lock_manager/setup.tcl
+source flow/lib/stage.tcl
+
+set database [expr {[info exists ::env(CLOCK_NETS_DB)] ? $::env(CLOCK_NETS_DB) : "$build_dir/final.odb"}]
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/tests/layout"}]
+set report_file [expr {[info exists ::env(CLOCK_NETS_REPORT)] ? $::env(CLOCK_NETS_REPORT) : "$layout_dir/clock_nets.txt"}]
+
+# Trunks run on met3 and met4 at twice the technology's width and spacing.
+# A trunk net may leave those layers only to reach a pin. Each such stretch,
+# from a cell pin on li1 or met1 through met2 to the first free trunk track,
+# may be 5 um long, a little under two cell rows (5.44 um). That is room to
+# climb the via stack and step aside to a track with the doubled spacing,
+# and no room to route along met1 or met2.
+set trunk_layers {met3 met4}
+set trunk_factor 2.0
+set access_length 5.0
+
+proc fail {message} {
+    puts "clock_nets: FAIL $message"
+    exit 1
+}
+
+if {![file readable $database]} {
+    fail "no database $database"
+}
+
+# A net above the leaf level drives a buffer, an inverter or a clock gate
+# that passes the clock on
+proc passes_clock_on {iterm} {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![flow::is_tree_cell $inst]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc drives_sink {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[$iterm isInputSignal] && ([[$inst getMaster] isBlock] || ![flow::is_tree_cell $inst])}]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# Wire shapes of a net, each as {layers box pin via}, where a via lists
+# both its layers and pin marks a shape that the wire joins to a pin
+proc net_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set port_boxes {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend port_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        set path_pin [expr {[$path cget -iterm] ne "NULL" || [$path cget -bterm] ne "NULL"}]
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set pin [expr {$path_pin || [$shape cget -iterm] ne "NULL" || [$shape cget -bterm] ne "NULL"}]
+            set path_pin 0
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape cget -layer] getName]]
+            }
+            foreach {layer port_box} $port_boxes {
+                if {$layer in $layers && [overlaps $corners $port_box]} {
+                    set pin 1
+                }
+            }
+            lappend shapes [list $layers $corners $pin [$box isVia]]
+        }
+    }
+    return $shapes
+}
+
+# Centre-line length of a wire shape (um), whose box extends half a width
+# past each end
+proc shape_length {corners} {
+    lassign $corners x0 y0 x1 y1
+    set long [expr {max($x1 - $x0, $y1 - $y0)}]
+    set short [expr {min($x1 - $x0, $y1 - $y0)}]
+    return [expr {($long - $short) / $::dbu}]
+}
+
+proc shape_width {corners} {
+    lassign $corners x0 y0 x1 y1
+    return [expr {min($x1 - $x0, $y1 - $y0) / $::dbu}]
+}
+
+# Stretches off the trunk layers: shapes on other layers joined by overlap
+# or by a via between two such layers. Returns {length at_pin} for each.
+proc stretches {shapes} {
+    set members {}
+    foreach item $shapes {
+        lassign $item layers
+        set off 1
+        foreach layer $layers {
+            if {$layer in $::trunk_layers} {
+                set off 0
+            }
+        }
+        if {$off} {
+            lappend members $item
+        }
+    }
+    set count [llength $members]
+    set group {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend group $index
+    }
+    for {set first 0} {$first < $count} {incr first} {
+        lassign [lindex $members $first] first_layers first_box
+        for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+            lassign [lindex $members $second] second_layers second_box
+            set shared 0
+            foreach layer $first_layers {
+                if {$layer in $second_layers} {
+                    set shared 1
+                }
+            }
+            if {!$shared || ![overlaps $first_box $second_box]} {
+                continue
+            }
+            set from [lindex $group $second]
+            set to [lindex $group $first]
+            if {$from == $to} {
+                continue
+            }
+            for {set index 0} {$index < $count} {incr index} {
+                if {[lindex $group $index] == $from} {
+                    lset group $index $to
+                }
+            }
+        }
+    }
+    set totals {}
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $members $index] layers corners pin via
+        set key [lindex $group $index]
+        if {![dict exists $totals $key]} {
+            dict set totals $key {0.0 0}
+        }
+        lassign [dict get $totals $key] length at_pin
+        if {!$via} {
+            set length [expr {$length + [shape_length $corners]}]
+        }
+        dict set totals $key [list $length [expr {$at_pin || $pin}]]
+    }
+    return [dict values $totals]
+}
+
+if {[catch {
+    read_db $database
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [expr {double([$tech getDbUnitsPerMicron])}]
+
+    # Clock nets of each tree, from its port through buffers, inverters and
+    # clock gates
+    set clock_of {}
+    foreach port $clock_ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            fail "no clock port $port in $database"
+        }
+        foreach net [flow::clock_nets_of [list [$bterm getNet]]] {
+            dict set clock_of $net $port
+        }
+    }
+} message]} {
+    fail "cannot read $database: $message"
+}
+
+set handle [open $report_file w]
+puts $handle "Clock nets above the leaf level in $database"
+puts $handle "Trunks on [join $trunk_layers { and }] at ${trunk_factor}x the technology's width and spacing, with pin access stretches up to $access_length um"
+puts $handle ""
+puts $handle [format "%-7s %-62s %-20s %-18s %-5s %10s %9s" clock net driver rule layer length_um width_um]
+
+set exceptions {}
+set summary {}
+set mixed 0
+foreach net [dict keys $clock_of] {
+    set clock [dict get $clock_of $net]
+    set above 0
+    set sinks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[passes_clock_on $iterm]} {
+            set above 1
+        } elseif {[drives_sink $iterm]} {
+            incr sinks
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    if {!$above} {
+        continue
+    }
+    if {$sinks} {
+        incr mixed
+    }
+    if {$driver eq ""} {
+        set driver "port"
+    }
+    set name [$net getName]
+    dict incr summary "$clock nets"
+
+    # Rule
+    set rule [$net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
+    if {$rule eq "NULL"} {
+        lappend exceptions "$name: no non-default rule"
+    } else {
+        foreach layer_name $trunk_layers {
+            set layer [$tech findLayer $layer_name]
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} {
+                lappend exceptions "$name: rule $rule_name has no $layer_name width"
+                continue
+            }
+            if {[$layer_rule getWidth] < $trunk_factor * [$layer getWidth] || [$layer_rule getSpacing] < $trunk_factor * [$layer getSpacing]} {
+                lappend exceptions [format "%s: rule %s gives %s %.2f um wide at %.2f um, under %.1fx the technology's" \
+                    $name $rule_name $layer_name [expr {[$layer_rule getWidth] / $dbu}] [expr {[$layer_rule getSpacing] / $dbu}] $trunk_factor]
+            }
+        }
+    }
+
+    # Length and width on each layer
+    set shapes [net_shapes $net]
+    if {![llength $shapes]} {
+        lappend exceptions "$name: not routed"
+    }
+    set layers {}
+    foreach item $shapes {
+        lassign $item layer_list corners pin via
+        if {$via} {
+            continue
+        }
+        set layer [lindex $layer_list 0]
+        set length [shape_length $corners]
+        set width [shape_width $corners]
+        if {[dict exists $layers $layer]} {
+            lassign [dict get $layers $layer] total narrowest
+            dict set layers $layer [list [expr {$total + $length}] [expr {min($narrowest, $width)}]]
+        } else {
+            dict set layers $layer [list $length $width]
+        }
+    }
+    foreach layer [lsort [dict keys $layers]] {
+        lassign [dict get $layers $layer] length width
+        if {![dict exists $summary "$clock $layer"]} {
+            dict set summary "$clock $layer" 0.0
+        }
+        dict set summary "$clock $layer" [expr {[dict get $summary "$clock $layer"] + $length}]
+        puts $handle [format "%-7s %-62s %-20s %-18s %-5s %10.1f %9.2f" $clock $name [string map {sky130_fd_sc_hd__ ""} $driver] $rule_name $layer $length $width]
+        if {$layer in $trunk_layers} {
+            set wanted [expr {$trunk_factor * [[$tech findLayer $layer] getWidth] / $dbu}]
+            if {$width < $wanted - 1e-6} {
+                lappend exceptions [format "%s: %s wire %.2f um wide, under %.2f um" $name $layer $width $wanted]
+            }
+        }
+    }
+
+    # Stretches off the trunk layers
+    foreach stretch [stretches $shapes] {
+        lassign $stretch length at_pin
+        if {!$at_pin} {
+            lappend exceptions [format "%s: %.1f um off the trunk layers away from any pin" $name $length]
+        } elseif {$length > $access_length} {
+            lappend exceptions [format "%s: %.1f um off the trunk layers at a pin, over %.1f um" $name $length $access_length]
+        }
+    }
+}
+
+puts $handle ""
+set trunk_nets 0
+foreach clock $clock_ports {
+    set count [expr {[dict exists $summary "$clock nets"] ? [dict get $summary "$clock nets"] : 0}]
+    incr trunk_nets $count
+    set line "$clock: $count nets above the leaf level"
+    foreach layer {li1 met1 met2 met3 met4 met5} {
+        if {[dict exists $summary "$clock $layer"]} {
+            append line [format ", %s %.1f um" $layer [dict get $summary "$clock $layer"]]
+        }
+    }
+    puts $handle $line
+    puts $line
+}
+if {$mixed} {
+    puts "$mixed of them also drive registers or macros directly"
+    puts $handle "$mixed of them also drive registers or macros directly"
+}
+set failing_nets {}
+foreach exception $exceptions {
+    dict set failing_nets [lindex [split $exception :] 0] 1
+}
+set verdict "$trunk_nets clock nets above the leaf level, [llength $exceptions] exceptions on [dict size $failing_nets] nets"
+puts $handle ""
+puts $handle $verdict
+foreach exception $exceptions {
+    puts $handle "  $exception"
+}
+close $handle
+
+puts "report: $report_file"
+if {!$trunk_nets} {
+    fail "no clock net above the leaf level in $database"
+}
+if {[llength $exceptions]} {
+    puts "[llength $exceptions] exceptions:"
+    foreach exception [lrange $exceptions 0 29] {
+        puts "  $exception"
+    }
+    if {[llength $exceptions] > 30} {
+        puts "  and [expr {[llength $exceptions] - 30}] more in the report"
+    }
+    fail $verdict
+}
+puts "clock_nets: PASS $trunk_nets clock nets above the leaf level, no exception"
