@@ -7,8 +7,10 @@ BUILD := build
 
 include model/model.mk
 include flow/flow.mk
+include tests/sim.mk
+include tests/layout.mk
 
-.PHONY: help bench mutants coverage early ci signoff clean picture
+.PHONY: help bench mutants coverage early ci ci-function signoff own-checks clean picture
 
 help:
 	@echo "make bench      testbench runs through signoff (design, bench)"
@@ -16,7 +18,8 @@ help:
 	@echo "make model      both Murphi models (not in CI)"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make ci         what CI runs"
-	@echo "make signoff    every stage to GDS, then the whole sign-off"
+	@echo "make signoff    every stage to GDS and the hand-off views, then the"
+	@echo "                whole sign-off and the project's own checks"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -30,9 +33,33 @@ coverage:
 # The flow through global placement, its gates and the floorplan check, then
 # sign-off's early checks on that database
 early: ci-place
-	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(FLOW_DIR)/3_global.odb --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j 8 -D flow=$(FLOW_DIR) --early $(FLOW_DIR)/3_global.odb --out $(BUILD)/signoff/early
 
-ci: mutants early
+# Bench, coverage and mutants in one sign-off run
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+ci: ci-function early
+
+# The project's own checks on the final database and netlist. Each one runs
+# whatever the others gave, and any failure fails the target.
+OWN_CHECKS := scan-shift four-state clock-nets clock-skew derate-check
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+# Every stage to GDS and the hand-off views, the whole sign-off, then the
+# project's own checks. SIGNOFF OPEN (misses on the pending list) exits 0.
+signoff: flow-finish flow-handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 -D flow=$(FLOW_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Layout picture of the placed block: macros grey, lock core blue, banks'
 # read registers green, waiter unit orange, register block red, clock cells black

@@ -1,10 +1,14 @@
 include = "signoff/lock_manager.limits.toml"
 design = "design.json"
 
+# The flow's build folder; -D flow=... judges another build of the same scripts
+[vars]
+flow = "build/flow/lock_manager"
+
 [files]
-synth = "build/flow/lock_manager/1_synth.v"
-odb = "build/flow/lock_manager/final.odb"
-gds = "build/flow/lock_manager/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -18,11 +22,11 @@ sdc = ["constraints/shift.sdc"]
 # so that antenna checks see the nets into the macros
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/lock_manager/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/lock_manager/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The macros' address and mask inputs carry 0.04 ns, the last index of their
 # typical table, which no cell meets; the SDC holds them to the data limit
