@@ -22,7 +22,8 @@ write_db $build_dir/5_global_route.odb
 # margin given at placement and in the ECO round.
 # Repaired without a margin, the macros' inputs still reached 1.7 ns of
 # slew after routing (limit 1.0), once the diodes and the second global
-# route were in, so slew and capacitance are repaired with a margin.
+# route were in. With a 30% margin the diodes' own pins still saw up to
+# 1.8 ns on 960 pins (run r07), so slew is repaired with a 50% margin.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
@@ -40,6 +41,18 @@ filler_placement [concat $decap_cells $fill_cells]
 global_connect
 
 detailed_route -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router's own wires broke the antenna rule on 30 nets that the repair
+# on the global routes had passed (run r07), some on met1. Diodes go in for
+# those and the router runs again, for a few rounds at most.
+# The fill makes way for the diodes and comes back before the router.
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+    filler_placement [concat $decap_cells $fill_cells]
+    global_connect
+    detailed_route -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $report_dir/5_route.antenna.rpt
 
 estimate_parasitics -global_routing
