@@ -13,36 +13,45 @@ proc tree::centre {object} {
 }
 
 # Splits items (each a list of x, y and payload) across the wider extent
-# until no group holds more than the limit
-proc tree::groups {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
+# until no group holds more than the limit or spans more than span (um)
+proc tree::groups {items limit {span 0}} {
     set xs [lmap item $items { lindex $item 0 }]
     set ys [lmap item $items { lindex $item 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set widest [expr {max($width, $height) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    if {[llength $items] <= $limit && ($span == 0 || $widest <= $span || [llength $items] == 1)} {
+        return [list $items]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    if {[llength $items] <= $limit} {
+        set half [expr {[llength $items] / 2}]
+        return [concat [groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [groups [lrange $sorted $half end] $limit $span]]
+    }
 
     # Halves of whole groups, so that the groups come out nearly equal
     set parts [expr {int(ceil([llength $items] / double($limit)))}]
     set cut [expr {int(ceil($parts / 2.0)) * [llength $items] / $parts}]
-    return [concat [groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] [groups [lrange $sorted $cut end] $limit]]
+    return [concat [groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [groups [lrange $sorted $cut end] $limit $span]]
 }
 
 # A point outside every macro's halo, moved to the nearest side of the halo
 # it falls in
 proc tree::outside_macros {x y} {
-    set halo [expr {round($::macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
+    variable keep_outs
+    if {![info exists keep_outs]} {
+        set halo [expr {round($::macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+        set keep_outs {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] \
+                    [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+            }
         }
-        set box [$inst getBBox]
-        set left [expr {[$box xMin] - $halo}]
-        set right [expr {[$box xMax] + $halo}]
-        set bottom [expr {[$box yMin] - $halo}]
-        set top [expr {[$box yMax] + $halo}]
+    }
+    foreach box $keep_outs {
+        lassign $box left right bottom top
         if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
             continue
         }
@@ -80,11 +89,11 @@ proc tree::drive {clock loads} {
 }
 
 # Builds the tree of one clock port. Registers and macro clock pins are
-# taken in leaves of up to leaf_limit; each clock gate drives leaves of its
+# taken in leaves of up to leaf_limit within leaf_span um; each clock gate drives leaves of its
 # own and takes the place of a buffer at the level above the leaves, so that
 # gated and free registers sit behind the same number of stages. Higher
 # levels join up to branch_limit nodes each, until one node is left.
-proc tree::build {port leaf_limit branch_limit} {
+proc tree::build {port leaf_limit leaf_span branch_limit} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port] getNet]
     set sinks {}
@@ -102,7 +111,7 @@ proc tree::build {port leaf_limit branch_limit} {
 
     # Leaves of the free registers, then the buffers above them
     set nodes {}
-    foreach group [groups [lmap sink $sinks { concat [centre $sink] $sink }] $leaf_limit] {
+    foreach group [groups [lmap sink $sinks { concat [centre $sink] $sink }] $leaf_limit $leaf_span] {
         lappend nodes [drive $port [lmap item $group { lindex $item 2 }]]
     }
     set level {}
@@ -116,7 +125,7 @@ proc tree::build {port leaf_limit branch_limit} {
         set gated [[$cell findITerm GCLK] getNet]
         set loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         set leaves {}
-        foreach group [groups [lmap load $loads { concat [centre $load] $load }] $leaf_limit] {
+        foreach group [groups [lmap load $loads { concat [centre $load] $load }] $leaf_limit $leaf_span] {
             set leaf [drive $port [lmap item $group { lindex $item 2 }]]
             $leaf connect $gated
             lappend leaves [centre $leaf]

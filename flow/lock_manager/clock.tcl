@@ -9,13 +9,15 @@ flow::open_stage 3_place
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Each clock is built from its sinks up: leaves of up to 40 registers or
-# macro clock pins, then buffers over up to 6 nodes a level. A clock gate
-# drives leaves of its own and stands at the level above the leaves in place
-# of a buffer. On the tree builder's own trees every lk_clk sink arrived
-# after 3.8 ns at the slow corner, and a gated branch set the latest one.
+# Each clock is built from its sinks up: leaves of up to 30 registers or
+# macro clock pins within 80 um, then buffers over up to 12 nodes a level. A
+# clock gate drives leaves of its own and stands at the level above the
+# leaves in place of a buffer. On the tree builder's own trees every lk_clk
+# sink arrived after 3.8 ns at the slow corner (run r04). Leaves of 40
+# without a span limit reached 480 ps of clock-pin slew at the typical
+# corner (run r07), where the limit is 150 ps.
 foreach port $clock_ports {
-    tree::build $port $clock_leaf_limit $clock_branch_limit
+    tree::build $port $clock_leaf_limit $clock_leaf_span $clock_branch_limit
 }
 
 # The tree's top sits at the centre of its sinks, a long wire from the clock

@@ -92,8 +92,9 @@ set via_rc {
 # Clock trees
 set clock_ports {lk_clk hclk}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_limit 40
-set clock_branch_limit 6
+set clock_leaf_limit 30
+set clock_leaf_span 80
+set clock_branch_limit 12
 
 # Routing. Global routing keeps part of each layer free for the detailed
 # router: most of met1 under the cell pins and rails, less higher up.
