@@ -203,6 +203,18 @@ cycles, from the cycle of its transfer (cycle 0) to the first cycle with
 The pipeline never stalls after issue. An operation that cannot issue waits
 in its queue, and the stages behind it carry a bubble.
 
+The release queue keeps its head word in a register of its own, so the issue
+stage reads the oldest release straight from flops. Only the late pop chooses
+the next head, between the word behind it and the word arriving at the port.
+Reading the head through the queue's read multiplexer cost the issue stage
+about 3 ns at the slow corner (run r06).
+
+Events for the counters pass two registers, one beside the decide logic and
+one on the way to the register block, so a counter moves three cycles after
+the point at which the interface specification takes the count. A counter
+read takes its snapshot through a handshake many cycles long, so the delay
+is not visible at the ports.
+
 Issue arbitration
 ~~~~~~~~~~~~~~~~~
 
@@ -473,6 +485,20 @@ met4 at double width and double spacing. The tree must keep skew within
 0.6 ns and insertion delay at most 3.5 ns over every sink, the macros' clock
 pins included.
 
+Each clock tree is built by the flow's own script from the sinks up. Sinks
+are grouped by location, halving the wider side of each group until it
+holds at most 30 within 80 um, and each group gets a ``clkbuf_16`` leaf at its
+centre. The leaves are grouped again, at most 12 to a buffer, and so on up to
+one buffer near the middle of the die, which a root buffer beside the clock
+pin drives. A clock gate (sized up to ``sdlclkp_4``) drives leaves of its own
+and takes the place of a buffer at the level above the leaves, so a gated
+register sits behind as many stages as a free one. The span limit is there
+for the clock-pin slew, which must stay within 150 ps at the typical
+corner. The tree builder of the
+flow tools stacked seven levels and balanced the free registers against the
+gated branches with delay buffers, so that every sink arrived after 3.8 ns
+at the slow corner.
+
 Power
 -----
 
@@ -485,8 +511,23 @@ Test
 ----
 
 Every flop is a scan flop, and the clock gates are ``sdlclkp`` cells whose
-test enable is ``scan_en``. There are eight chains, seven on ``lk_clk`` and one
-on ``hclk``, balanced within each domain and stitched by location after
-global placement. No chain ends on the first stage of a synchronizer. In
-``shift`` mode ``scan_mode`` bypasses both reset synchronizers, so that the
-tester drives the resets.
+test enable is ``scan_en``. They gate the read-data registers of each bank,
+each event counter, the last-drop register, the counter snapshot and the
+AHB read data. The compare-stage registers are not gated: they load in
+almost every busy cycle, and one gate for 268 registers across the four
+banks made the longest branch of the clock tree.
+
+There are eight chains, seven on ``lk_clk`` and one on ``hclk``, balanced
+within each domain and stitched by location after global placement. No
+chain ends on the first stage of a synchronizer. In ``shift`` mode
+``scan_mode`` bypasses both reset synchronizers, so that the tester drives
+the resets.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a0589dd. The last changes before it came from
+the first routed runs: the compare-stage registers lost their clock gate,
+the events gained a register beside decide, and the release queue holds its
+head word in a register. After the freeze an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message.

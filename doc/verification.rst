@@ -33,10 +33,14 @@ Testbench runs
        ``LAST_DROP``, ``ENABLE`` cleared while traffic runs
    * - ``lock_reset``
      - findings 8 and 9, ``lk_rst_n`` in mid-traffic and a few cycles after
-       operations, short pulses, a transfer in the first cycle after reset
+       operations, short pulses, a transfer in the first cycle after reset,
+       and with ``scan_mode`` high, where ``lk_rst_n`` bypasses its
+       synchronizer and the ports open exactly two edges sooner
    * - ``register_reset``
      - finding 9 and second-reading case 3, with ``hready`` driven by the bus
-       and not tied to ``hreadyout``
+       and not tied to ``hreadyout``, and a STATUS read held from the first
+       cycle after ``hresetn``, which waits two cycles less with
+       ``scan_mode`` high
    * - ``random +seed=1``
      - random contended traffic with uncontended probe acquires
    * - ``random +seed=2 +grant_stall=30``
@@ -76,8 +80,20 @@ against the RTL:
    * - retry list turn not advanced
      - it changes only which woken bank's retries are fetched first
 
-These stand as known survivors. Coverage joins CI at RTL freeze, and the
-gate-level and scan shift simulations come with the first full pass.
+These stand as known survivors. The mutant draw gave the same figures and
+the same six survivors after the last RTL changes (the release queue's head
+register, the event registers and the compare stage without its gate).
+
+Coverage
+--------
+
+Line and branch coverage is measured by ``signoff`` over the nine runs, and
+is part of CI. With the RTL at freeze it is 100% of 817 lines and 100% of
+304 branches, with no exclusion. The one branch that the runs missed before,
+the scan-mode arm of the reset synchronizer, is now taken by the scan-mode
+cases of ``lock_reset`` and ``register_reset``. Both cases fail on a copy of
+the synchronizer without its bypass (``rel_ready rose 260 edges after
+lk_rst_n with scan_mode high, 260 without``).
 
 Project checks on bad inputs
 ----------------------------
@@ -91,3 +107,111 @@ refused all five::
     ok   negative aging derate refused: grade: derate of -0.02 is looser than the kit's 0
     ok   trunk width of half the kit's refused: grade: met3 trunk width of 0.15 is looser than the kit's 0.3
     ok   trunk spacing of 0.9 of the kit's refused: grade: met3 trunk spacing of 0.27 is looser than the kit's 0.3
+
+Layout checks
+-------------
+
+Three scripts check the routed block against the clock and derate targets
+that ``signoff`` does not measure. They read the finish stage's database and
+its extracted SPEF files and never build them, so a missing input fails the
+check. ``make layout-checks`` runs all three, and ``make layout-selftest``
+runs each of them on a bad input.
+
+``make clock-nets`` writes the clock-net report that goes with the hand-off:
+every clock net above the leaf level, from each clock port through buffers,
+inverters and clock gates to the last buffer level, with its rule, its
+routed length on each layer and its narrowest width. A net is an exception
+when it lacks a non-default rule of twice the technology's width and spacing
+on met3 and met4, when a met3 or met4 wire is narrower than twice the layer
+width, or when its wiring leaves met3 and met4 other than to reach a pin.
+Each stretch off those layers must touch a pin and be at most 5 um long,
+enough to climb from a pin on li1 or met1 to a free track at the doubled
+spacing. Spacing is taken from the rule that the router applies and is not
+measured.
+
+``make clock-skew`` times each corner in a session of its own, with the
+functional SDC read after the tree is marked as built, so that clocks are
+propagated. The sinks are every register clock pin and the ``clk0`` and
+``clk1`` pins of the ten SRAMs. Clock gates are not sinks, but the registers
+behind them are. The timer's sinks must match the clock pins in the netlist,
+and every clock net must have parasitics in the SPEF. Insertion delay is the
+late rise arrival, and skew is the spread of the late and of the early rise
+arrivals. The limits are 3.5 ns and 0.6 ns.
+
+``make derate-check`` times 27 arcs (the root buffers, the clock gates and
+every SRAM read port) with the SDC's derates and again without them. At the
+slow corner the late ratio must be 1.05 x 1.08 = 1.134 on cells and
+1.10 x 1.08 = 1.188 on the macros. At the fast corner it must be 1.05 and
+1.10.
+
+Each self-test passes only when its check fails on the planted fault. The
+clock-net check lists the net behind the ``lk_clk`` root buffer once its rule
+is removed. The skew check names a register whose clock pin was
+disconnected, and with the busiest ``lk_clk`` leaf buffer replaced by a delay
+cell it reports the delayed registers as the latest sinks. The derate check,
+given an SDC copy whose grade leaves out aging, finds 1.05 where 1.134 is
+due.
+
+Gate-level simulations
+----------------------
+
+Two short simulations run on the final netlist that the finish stage writes
+(``final.v`` in the flow folder, or any netlist given as ``NETLIST=``). Both
+use Icarus with the kit's functional cell models, which give every flop a
+1 ns unit delay, and the kit's SRAM models. Icarus refuses the SRAM models as
+they ship, because they use their memory array before declaring it, so
+``tests/sim.mk`` makes run-time copies with the declaration moved up and the
+per-access messages turned off.
+
+``make scan-shift`` first traces the chains in the netlist. From each
+``scan_out[i]`` it follows the net back through buffers and inverters to a
+scan flop's ``Q``, then on from that flop's ``SCD``, until it reaches
+``scan_in[i]``. Pin directions and functions come from the kit's typical
+Liberty files. The trace fails when a chain ends anywhere else, loops or
+holds no flop, when a scan flop is on no chain, and when a net has two
+drivers. The testbench then holds ``scan_en`` and ``scan_mode`` at 1 with
+both resets released, drives ``lk_clk`` and ``hclk`` together at 25 MHz, and
+shifts a pseudo-random pattern of twice the longest chain plus 64 bits into
+all eight chains at once. Every bit that leaves ``scan_out[i]`` must equal
+the bit that entered ``scan_in[i]`` exactly one chain length earlier, and an
+X or Z counts as a mismatch.
+
+``make four-state`` starts the netlist with every flop, clock-gate latch and
+SRAM word unknown. The clocks run at 80 and 50 MHz. ``lk_rst_n`` is held low
+for four ``lk_clk`` cycles and ``hresetn`` for four ``hclk`` cycles, and every
+input stays idle (valids low, ``gnt_ready`` high, ``hsel`` low, ``htrans``
+IDLE, ``hready`` high, ``scan_en`` and ``scan_mode`` 0). From the second
+rising edge after each reset rises, the outputs are sampled at every falling
+edge for 300 ``lk_clk`` cycles, which covers the 256-cycle table clear, and
+for the ``hclk`` cycles in the same time. The test fails if any bit of
+``acq_ready``, ``rel_ready``, ``gnt_valid``, ``gnt_tag``, ``hreadyout``,
+``hresp`` or ``hrdata`` is X or Z. ``scan_out`` is not checked, because each
+bit is the last flop of a chain, which needs no reset and is read only in
+shift mode.
+
+Results on the final netlist of run r07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - pass: chains 0 to 6 on ``lk_clk`` of 625 flops, 689 bits compared
+       each, chain 7 on ``hclk`` of 71 flops, 1,243 bits compared, no
+       mismatch; 4,446 scan flops, all on chains
+   * - four-state
+     - pass: no checked output unknown in 300 ``lk_clk`` and 185 ``hclk``
+       cycles; ``acq_ready`` rose in cycle 259, after the table clear
+
+``make scan-shift-selftest`` and ``make four-state-selftest`` pass only when
+the tests fail on broken copies of the netlist. On run r07 they printed::
+
+    chain 3: length 625, 689 bits compared, 689 mismatches
+    SCAN SHIFT FAIL: 1 of 8 chains
+    chains: chain 5 cannot be traced: SCD of u_core.u_waiter.g_wake_queue[2].storage[4][3]$_DFFE_PP_ comes from constant 1'b0
+    four-state: acq_ready unknown (x) in lk_clk cycle 2 after release
+    FOUR STATE FAIL: 300 unknown output samples
+
+The trace also refused the netlist of the run 4 database, in which every
+scan output had two drivers (run 5 found the same in sign-off).

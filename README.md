@@ -8,61 +8,79 @@ chains per stripe. The block is closed on sky130hd at the long-life grade, at
 80 MHz (`lk_clk`), with an AHB-Lite register block on a 50 MHz fabric clock
 (`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs.
 
-![Placed block](doc/images/placed.png)
+![Routed block](doc/images/routed.png)
 
-The picture shows the placed block (run r03): SRAMs in grey, the lock core in
-blue, the banks' read registers in green, the waiter unit in orange, the
+The picture shows the routed block of run r07: SRAMs in grey, the lock core
+in blue, the banks' read registers in green, the waiter unit in orange, the
 register block in red and clock cells in black.
 
 ## Targets and results
 
-Nothing is signed off yet. The figures below come from the runs named, at the
-placement stage with estimated wires, so timing is not a sign-off figure.
-SRAM timing rests on the kit's typical-only views, so every slack that
+The block is not signed off. The first full pass (run r07, commit f4c46cc)
+reached GDS, and the whole sign-off run on it ended in `SIGNOFF FAIL`; every
+miss is listed in `signoff/pending` with its figure, and `runs/` records the
+run. SRAM timing rests on the kit's typical-only views, so every slack that
 involves a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | 12.5 ns, slack at least 0 | +0.047 ns slack, TNS 0 (placed, estimated wires) | r03 |
-| Hold at ff_n40C_1v95 | slack at least 0 | +0.068 ns (placed) | r03 |
-| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, commit d0fa1f7 |
-| Requests accepted per cycle, collision-free | 1.0 | 1.0 | bench `workload`, commit d0fa1f7 |
-| Cells as placed | about 36,000 | 17,697 cells, 36,870 taps (a miss: see Status) | r03 |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2864.42 x 1789.76 um, 1.600:1, 45.97% at the floorplan | r03 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass (6 survivors, listed in doc/verification.rst) | CI, commit d0fa1f7 |
-| Routing | no violation | 2 router violations, 56 antenna nets (not signed off) | r04 |
-| DRC, LVS, IR drop, clock-trunk report | clean, within 3% | not run yet | |
+| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | -0.915 ns, 188 of 9386 endpoints, TNS -54.13 ns (a miss) | r07 sign-off |
+| Setup at tt and ff, and in shift mode | slack at least 0 | +3.130 ns (tt), +4.044 ns (ff); shift +5.123 ns or more | r07 sign-off |
+| Hold at every corner, both modes | slack at least 0 | +0.094 ns worst (ff) | r07 sign-off |
+| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, commit a0589dd |
+| Requests accepted per cycle, collision-free | 1.0 | 1.0 | bench `workload`, commit a0589dd |
+| Max transition, data and clock | 1.0 ns and 0.5 ns | 996 pins over at ss, nearly all antenna-diode pins (a miss) | r07 sign-off |
+| Clock-pin slew at tt (sign-off) | at most 150 ps | 483.64 ps, 3667 of 4446 pins (a miss) | r07 sign-off |
+| Clock insertion delay, every sink | at most 3.5 ns | 2.950 to 3.817 ns at ss (a miss); within at tt and ff | r07, `make clock-skew` |
+| Clock skew, every sink | at most 0.6 ns | 0.866 ns at ss (a miss); 0.28 ns at ff | r07, `make clock-skew` |
+| Clock trunks on met3 and met4, double width and spacing | no exception | 192 exceptions on 43 nets, short met1 and met2 stretches (a miss) | r07, `make clock-nets` |
+| Static IR drop | within 3% per rail | 0.33% (VDD), 0.32% (VSS) | r07 sign-off |
+| Routing, antennas, DRC, LVS | clean | 2 router violations (met4 spacing at one SRAM pin), 30 antenna nets; LVS clean | r07 sign-off |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2865.80 x 1792.48 um (5.137 mm2), 1.599:1, 45.93% at the floorplan | r07 |
+| Cells as placed | about 36,000 | 19,148 cells and 5,998 antenna diodes, 36,973 taps aside (see Status) | r07 |
+| Scan | full scan, eight chains | 4,446 scan flops, 7 x 625 on `lk_clk` and 71 on `hclk`, shifted clean | r07, `make scan-shift` |
+| Coverage | 90% of lines and branches | 100% of 817 lines, 100% of 304 branches | CI, commit a0589dd |
+| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, listed) | CI, commit a0589dd |
 
 ## Status
 
-- The specification, the interface document, both Murphi models, the
-  reference model, the RTL and the self-checking testbench are done. The
-  bench, the mutant check and the early sign-off checks pass.
-- The flow runs from synthesis through placement in CI. The first routed
-  database (run r04) has no global-route overflow, 2 router violations, 56
-  antenna nets, and setup at -1.756 ns at ss, so it is not clean yet.
-- Open: the first full pass to GDS with a whole sign-off run, RTL freeze and
-  coverage in CI. The cell count is well below the plan's 36,000 (see
-  `doc/plan.rst`, section Sizes and margins).
+- RTL is frozen at commit a0589dd. From here on an RTL change needs a reason
+  from a report, a review finding or a failing test, named in its commit
+  message.
+- The first full pass is done: `make signoff` runs every stage to GDS, the
+  hand-off views, the whole sign-off in both modes and the project's own
+  checks. Its misses are the next work: setup at ss in the decide stage,
+  the clock tree (insertion, skew and clock-pin slew against each other),
+  antenna diodes that the slew repair does not see, and the router's one
+  violation at a bank-3 SRAM pin. Run r08 applies the clock-leaf and
+  antenna changes that r07 called for; its results are in `runs/`.
+- The cell count is below the plan's 36,000, because the function needs no
+  more (see `doc/plan.rst`, section Sizes and margins). It is listed in
+  `signoff/pending`.
 
 ## Building
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Magic, Netgen,
-rumur (Debian package, for `make model` only), and the sky130A PDK with
-sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`, with
+Python 3, rumur (Debian package, for `make model` only), and the sky130A PDK
+with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`, with
 OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the flow through global placement with its gates, the floorplan check, and `signoff --early` |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with its gates, the floorplan check, and `signoff --early` |
+| `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run` in both modes, then the own checks; hours |
+| `make own-checks` | scan shift and four-state simulations of the final netlist, the clock-net report, clock insertion and skew, the slow-corner derate |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make model` | both Murphi models (not in CI) |
-| `make flow-place` | synthesis, floorplan, global placement with scan, repair |
-| `make picture` | the layout picture from the placed database |
+| `make flow-place`, `flow-route`, `flow-finish`, `flow-handoff` | the flow up to that stage |
+| `make layout-selftest`, `scan-shift-selftest`, `four-state-selftest`, `test-grade` | each own check on a bad input, where it must fail |
 
 `build/` holds every generated file. Each flow stage saves a database and
-reruns only when the content of its inputs changes.
+reruns only when the content of its inputs changes. The hand-off views (GDS,
+DEF, abstract LEF, netlist, SDC, SPEF per corner and a Liberty timing model
+per corner) are written to `build/flow/lock_manager/handoff/`, and the
+clock-net report to `build/tests/layout/clock_nets.txt`.
 
 ## Documents
 
@@ -70,4 +88,5 @@ reruns only when the content of its inputs changes.
 - `doc/interface.rst`: ports, registers and the outcome of every collision
 - `doc/design_review.rst`: review findings and what covers them
 - `doc/models.rst`: the Murphi models
+- `doc/verification.rst`: testbench, coverage, mutants and the own checks
 - `runs/`: the table of runs and a record of each run that decided something
