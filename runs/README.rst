@@ -3,8 +3,10 @@ Runs
 
 One row for each run of the flow that decided something. Slack is setup at
 ss_100C_1v60 (with the aging and OCV derate) and hold at ff_n40C_1v95, with
-estimated wires before routing. Cells exclude taps and fill. Each record
-gives the commands, the report lines and what followed.
+estimated wires before routing and sign-off's extraction after it. Cells
+exclude taps and fill. Each record gives the commands, the report lines and
+what followed. ``signoff.csv`` holds the figures that the last whole
+sign-off run recorded.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,33 @@ gives the commands, the report lines and what followed.
      - 2 (router), 56 antenna nets
      - 5.029
      - not counted
+   * - r05_first_signoff
+     - 2b533bb (database of r04)
+     - whole sign-off, FAIL
+     - -1.362
+     - -185.4
+     - +0.068
+     - 0
+     - 625 m3.6, 10 m1.1, 1 m4.2; 56 antenna nets
+     - 5.029
+     - 15,102 (synthesis)
+   * - r06_fixed_flow
+     - 8c363df
+     - global route (stopped in routing)
+     - -1.383
+     - -314.74
+     - -0.000
+     - 0
+     - not run
+     - 5.029
+     - not counted
+   * - r07_full_pass
+     - f4c46cc
+     - GDS and whole sign-off, FAIL
+     - -0.915
+     - -54.13
+     - +0.094
+     - 0
+     - 1 (m4.2); 2 router; 30 antenna nets
+     - 5.039
+     - 19,148 and 5,998 diodes
