@@ -138,8 +138,9 @@ and every clock net must have parasitics in the SPEF. Insertion delay is the
 late rise arrival, and skew is the spread of the late and of the early rise
 arrivals. The limits are 3.5 ns and 0.6 ns.
 
-``make derate-check`` times 27 arcs (the root buffers, the clock gates and
-every SRAM read port) with the SDC's derates and again without them. At the
+``make derate-check`` times the arcs of the root buffers, the clock gates
+and every SRAM read port (26 on run r07) with the SDC's derates and again
+without them. At the
 slow corner the late ratio must be 1.05 x 1.08 = 1.134 on cells and
 1.10 x 1.08 = 1.188 on the macros. At the fast corner it must be 1.05 and
 1.10.
@@ -215,3 +216,30 @@ the tests fail on broken copies of the netlist. On run r07 they printed::
 
 The trace also refused the netlist of the run 4 database, in which every
 scan output had two drivers (run 5 found the same in sign-off).
+
+Results of the layout checks on run r07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Result
+   * - clock nets
+     - none
+     - fail: 43 trunk nets, 192 exceptions, all of them short met1 or met2
+       stretches (up to 25.7 um) away from any pin; every trunk net has the
+       trunk rule at 0.60 um
+   * - ``lk_clk`` insertion and skew
+     - slow
+     - fail: 2.950 to 3.817 ns, skew 0.866 ns (late arrivals)
+   * - ``lk_clk`` and ``hclk``
+     - fast and typical
+     - pass
+   * - sink count
+     - every corner
+     - 4,466 clock pins, 4,395 on ``lk_clk`` (20 SRAM pins) and 71 on
+       ``hclk``, all timed
+   * - derate
+     - slow and fast
+     - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
