@@ -41,18 +41,6 @@ filler_placement [concat $decap_cells $fill_cells]
 global_connect
 
 detailed_route -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
-
-# The router's own wires broke the antenna rule on 30 nets that the repair
-# on the global routes had passed (run r07), some on met1. Diodes go in for
-# those and the router runs again, for a few rounds at most.
-# The fill makes way for the diodes and comes back before the router.
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-    remove_fillers
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-    filler_placement [concat $decap_cells $fill_cells]
-    global_connect
-    detailed_route -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
-}
 check_antennas -report_file $report_dir/5_route.antenna.rpt
 
 estimate_parasitics -global_routing
