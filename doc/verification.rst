@@ -243,3 +243,9 @@ Results of the layout checks on run r07:
    * - derate
      - slow and fast
      - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
+
+On run r09, the flow as committed, the scan shift and four-state runs and
+the derate check passed again with the same figures. The clock-net report
+listed 485 exceptions on 53 trunk nets, and ``lk_clk`` arrived at 3.144 to
+4.451 ns at ss (skew 1.307 ns) and 1.639 to 2.267 ns at tt (skew 0.628 ns),
+with the gated bank read-data registers latest; the fast corner passed.

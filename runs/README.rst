@@ -91,3 +91,23 @@ sign-off run recorded.
      - 1 (m4.2); 2 router; 30 antenna nets
      - 5.039
      - 19,148 and 5,998 diodes
+   * - r08_antenna_rounds
+     - 3ac0d4c
+     - detailed route, then failed (DPL-0036)
+     - -0.982 (global route)
+     - -164.20 (global route)
+     - -0.001 (global route)
+     - 0
+     - 2 (router), 30 antenna nets before the failed round
+     - 5.039
+     - not counted
+   * - r09_full_pass
+     - a7409f6
+     - GDS and whole sign-off
+     - -0.828
+     - -61.72
+     - +0.065
+     - 0
+     - 2 (router); 30 antenna nets
+     - 5.039
+     - 19,900 and 3,799 diodes
