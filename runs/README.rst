@@ -103,11 +103,11 @@ sign-off run recorded.
      - not counted
    * - r09_full_pass
      - a7409f6
-     - GDS and whole sign-off
+     - GDS and whole sign-off, FAIL
      - -0.828
      - -61.72
      - +0.065
      - 0
-     - 2 (router); 30 antenna nets
+     - 1 (m4.2); 2 router; 30 antenna nets
      - 5.039
      - 19,900 and 3,799 diodes

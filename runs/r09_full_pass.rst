@@ -12,7 +12,18 @@ views ran on it::
     make own-checks FLOW_DIR=build/flow/r09
 
 The flow took 40 minutes, 29 of them in the route stage. Up to the first
-detailed route it repeated run 8 exactly.
+detailed route it repeated run 8 exactly. Sign-off took 47 minutes, DRC
+last. The verdict::
+
+    SIGNOFF FAIL lock_manager (not signed off): 23 passed; failed: clocks; open: routing,
+    antenna, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff/pending`` was rewritten for this run while it ran, so the clocks
+check still found the row of run 7's clock-pin slew, which no longer fails,
+and no row for the port skew. With the rows as they now stand, a rerun of
+the failing groups (``--only routing,antenna,slack,clocks,electrical``) gave
+OPEN for each; DRC was not rerun. LVS passed, and DRC found one marker,
+``m4.2`` at (2660.11, 579.45), the bank-3 SRAM pin of the router's markers.
 
 Results against run 7
 ---------------------

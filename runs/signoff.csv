@@ -2,17 +2,17 @@ name,figure,value
 lock_manager,bench_grant_latency_max,7
 lock_manager,bench_grant_latency_min,7
 lock_manager,bench_requests_per_cycle,1
-lock_manager,cell_area_um2,267313
+lock_manager,cell_area_um2,278692
 lock_manager,core_area_um2,5.03869e+06
 lock_manager,die_area_um2,5.13689e+06
-lock_manager,excepted_endpoints,7054
+lock_manager,excepted_endpoints,7058
 lock_manager,exceptions,10
 lock_manager,grant_latency_spread,0
-lock_manager,hold_slack_ns,0.094156
+lock_manager,hold_slack_ns,0.064809
 lock_manager,max_delays_ns,12.5
 lock_manager,period_ns,12.5
-lock_manager,power_mw,111.904
-lock_manager,setup_slack_ns,-0.914684
+lock_manager,power_mw,116.608
+lock_manager,setup_slack_ns,-0.828324
 lock_manager,synth_cells,15411
-lock_manager,timed_endpoints,25596
-lock_manager,wire_length_um,1.83263e+06
+lock_manager,timed_endpoints,25598
+lock_manager,wire_length_um,1.84848e+06

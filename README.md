@@ -38,7 +38,7 @@ estimate.
 | Clock trunks on met3 and met4, double width and spacing | no exception | 485 exceptions on 53 nets, short met1 and met2 stretches (a miss) | r09, `make clock-nets` |
 | Static IR drop | within 3% per rail | 0.33% on VDD and on VSS | r09 sign-off |
 | Routing, antennas | clean | 2 router markers at one bank-3 SRAM pin, 30 antenna nets (misses) | r09 sign-off |
-| DRC, LVS | clean | see `runs/r09_full_pass.rst` | r09 sign-off |
+| DRC, LVS | clean | DRC: 1 marker (m4.2) at the same SRAM pin (a miss); LVS clean | r09 sign-off |
 | Outline | rectangle 1.6:1, 46% starting utilization | 2865.80 x 1792.48 um (5.137 mm2), 1.599:1, 45.93% at the floorplan | r09 |
 | Cells as placed | about 36,000 | 19,900 cells and 3,799 antenna diodes, 36,973 taps aside (see Status) | r09 |
 | Scan | full scan, eight chains | 4,446 scan flops, 7 x 625 on `lk_clk` and 71 on `hclk`, shifted clean | r09, `make scan-shift` |
