@@ -170,6 +170,58 @@ proc flow::attach_to_nearest_leaf {detached} {
     }
 }
 
+# Buffers each macro input whose driver lies more than reach (um) away.
+# The buffer is asked for at the pin itself, so that legalizing takes it to
+# the nearest row past the halo on the pin's own edge. Clock pins and tie
+# cells are left alone. Returns the new buffers.
+proc flow::buffer_macro_inputs {buffer_cell reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$reach * $dbu}]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$mterm getSigType] eq "CLOCK" || [string match clk* [$mterm getName]]} {
+                continue
+            }
+            set driver NULL
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver $pin
+                }
+            }
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq [lindex $::tie_cell 0]} {
+                continue
+            }
+
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set from [$driver getBBox]
+            set distance [expr {abs(([$from xMin] + [$from xMax]) / 2 - $x) + abs(([$from yMin] + [$from yMax]) / 2 - $y)}]
+            if {$distance <= $limit} {
+                continue
+            }
+
+            insert_buffer -buffer_cell $buffer_cell \
+                -load_pins [sta::find_pin [$inst getName]/[$mterm getName]] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name macro_input -net_name macro_input
+            foreach pin [[$iterm getNet] getITerms] {
+                if {[$pin isOutputSignal]} {
+                    lappend buffers [$pin getInst]
+                }
+            }
+        }
+    }
+    return $buffers
+}
+
 proc flow::open_stage {name} {
     read_kit
     read_db $::build_dir/$name.odb

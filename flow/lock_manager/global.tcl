@@ -30,6 +30,13 @@ foreach chain [scan::stitch $scan_chains $band *.stage1* $scan_enable] {
 # and are left alone.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# SRAM inputs get a buffer of their own beside the pin when their driver
+# is elsewhere. Most of the write-port pins face the outer strips while their
+# logic sits in the spine, and the wire around the macro (up to 650 um of met4
+# in run r09) then ended on the SRAM's 0.06 um2 gate, beyond what diodes can
+# make good.
+puts "macros: [llength [flow::buffer_macro_inputs $macro_input_buffer $macro_input_reach]] inputs buffered"
+
 # The scan enable is held in both modes, so only its load matters. It is
 # buffered now, from the placed flops, which keeps later repair quick.
 flow::repair_net $scan_enable
