@@ -222,6 +222,20 @@ proc flow::buffer_macro_inputs {buffer_cell reach} {
     return $buffers
 }
 
+# Fill and decap cells out of a placed block. Decap cells are not spacers,
+# so remove_fillers alone leaves them in every gap that a new cell needs.
+proc flow::remove_fill {} {
+    remove_fillers
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::decap_cells} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "fill: $removed decap cells removed"
+}
+
 proc flow::open_stage {name} {
     read_kit
     read_db $::build_dir/$name.odb

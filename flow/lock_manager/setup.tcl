@@ -104,6 +104,8 @@ set top_supply_layer met5
 set route_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 50
+set routed_antenna_margin 10
+set antenna_rounds 3
 set repair_slew_margin 50
 set repair_cap_margin 20
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
