@@ -19,7 +19,12 @@ add_pdn_connect -grid block -layers {met4 met5}
 
 # The SRAMs' supply rings are on met3 and met4; the straps above drop onto
 # the met4 sides of the ring.
-define_pdn_grid -name sram -voltage_domains Core -macro -cells $macros -halo {2 2 2 2} -grid_over_boundary
+# The met4 straps stop 6 um short of the SRAMs' top and bottom edges, where
+# the signal pins are. With 2 um, a strap over a pin was cut back to 2.6 um
+# from the edge, too short for its via to met5 (24 PDN-0110 warnings), and
+# left that pin a 2.3 um pocket of met4 to turn in. At bank 3's dout1[23] the
+# router's via there broke met4 spacing (m4.2) in runs r04, r07 and r09.
+define_pdn_grid -name sram -voltage_domains Core -macro -cells $macros -halo {2 6 2 6} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen -dont_add_pins
