@@ -20,10 +20,9 @@ add_pdn_connect -grid block -layers {met4 met5}
 # The SRAMs' supply rings are on met3 and met4; the straps above drop onto
 # the met4 sides of the ring.
 # The met4 straps stop 6 um short of the SRAMs' top and bottom edges, where
-# the signal pins are. With 2 um, a strap over a pin was cut back to 2.6 um
-# from the edge, too short for its via to met5 (24 PDN-0110 warnings), and
-# left that pin a 2.3 um pocket of met4 to turn in. At bank 3's dout1[23] the
-# router's via there broke met4 spacing (m4.2) in runs r04, r07 and r09.
+# the signal pins are. At 2 um, a strap over a pin was cut back to 2.6 um,
+# too short for its via to met5 (PDN-0110), and the router's drop to met3 in
+# that gap above bank 3's dout1[23] broke m4.2.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $macros -halo {2 6 2 6} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 

@@ -43,9 +43,10 @@ global_connect
 detailed_route -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
 
 # The router's wires still break the ratio on some nets that the repair on
-# the global routes passed: a jumper left out, or a longer detour. Diodes
-# go in beside those gates and the router runs again. Fill and decap make
-# way first, since decap cells had taken every free site in run r08.
+# the global routes passed, where a wire went onto another layer or further.
+# Diodes go in beside those gates and the router runs again. Fill and decap
+# make way first: with the decap cells left in place, run r08's diodes found
+# no free site.
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
     flow::remove_fill
     repair_antennas $diode_cell -iterations 1 -ratio_margin $routed_antenna_margin
