@@ -454,10 +454,20 @@ release, ``lk_clk`` and ``lk_rst_n`` on the west edge, grant on the east edge,
 and AHB-Lite, ``hclk``, ``hresetn`` and scan on the south edge. The floorplan
 script finds every object by instance, master or port name.
 
+The write-port logic itself sits in the spine, so most SRAM inputs are
+driven from the far side of their macro. Each SRAM input whose driver lies
+more than 50 um away gets a ``buf_6`` beside the pin at the global stage,
+and those on the outer edges are the write-port drivers of the outer
+strips. Without them the wire around the macro, up to 650 um of met4, ended
+on the SRAM pin's 0.06 um2 of gate, and on the longest of them no number of
+diodes met the antenna rule.
+
 Signals route on met1 to met4. The grid has met1 rails, met4 vertical
 straps and met5 horizontal straps. The met5 straps cross the macros and join
 their ``vccd1`` and ``vssd1`` pins, and the block's supply pins are met5 at
-the west and east edges.
+the west and east edges. The met4 straps stop 6 um short of the macros' top
+and bottom edges, so that a signal pin under a strap keeps room to leave on
+met4.
 
 Clocks and timing budgets
 -------------------------

@@ -111,3 +111,13 @@ sign-off run recorded.
      - 1 (m4.2); 2 router; 30 antenna nets
      - 5.039
      - 19,900 and 3,799 diodes
+   * - r10_route_fixes
+     - 5b60cca
+     - GDS; antenna, routing and DRC of sign-off
+     - -0.864 (finish stage)
+     - -69.14
+     - -0.010 (finish stage)
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.039
+     - 20,146 and 3,732 diodes
