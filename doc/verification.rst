@@ -63,22 +63,57 @@ against the RTL:
    :header-rows: 1
 
    * - Mutant
-     - Why no port shows it
+     - Why the bench does not catch it
    * - free list ``reading`` stuck at 1
      - it matters only when the free list runs dry, which 512 slots and at
        most 256 outstanding tags never allow
    * - snapshot capture with the acknowledge inverted
      - it moves the moment inside a counter read at which the count is taken,
        which the interface leaves open
-   * - ``lk_up`` ignoring the control request
-     - a control word is taken early while the table clear still runs
+   * - ``lk_up`` ignoring the control request (``lm_registers.sv``, line 70)
+     - the lock side takes a control word still in flight during the table
+       clear, and ``STATUS.LK_RESET`` can fall one ``hclk`` cycle sooner,
+       which the interface leaves open
    * - window ``decided`` not reset
      - bubbles flush the window during the 256-cycle table clear
    * - retry list ``empty`` stuck at 0 in the head's bank field
      - the bank field is not used for retries, which start from their first
        stripe
-   * - retry list turn not advanced
-     - it changes only which woken bank's retries are fetched first
+   * - retry turn set back to bank 0 by every replay-list fetch
+       (``lm_waiter.sv``, line 453)
+     - it changes only which of two retries of different banks is granted
+       first, which the interface leaves free
+
+The two that reach the ports were run in scratch cases, on the mutant and
+on the unmutated block.
+
+After a reset of the lock domain, ``lk_up`` stays low until the lock side has
+seen the register side's control request fall, so that it never answers a
+request raised before the reset. The mutant lets ``lk_up`` rise while that
+request is still high, and the lock side takes the word in flight before the
+register side sends it again. Both arrive during the table clear, where
+``acq_ready`` is low anyway. The scratch case wrote ``CTRL`` (0x0, 0x3, or 0x0
+followed by 0x1), pulsed ``lk_rst_n`` for 1 to 3 cycles at 19 offsets from the
+write, and then read ``STATUS`` in 30 back-to-back transfers, 171 trials in
+all. The bench reported no error on either design, and ``CTRL`` and the edge
+at which ``acq_ready`` rose (259, or never with ``ENABLE`` clear) matched in
+every trial. In 5 trials, all with a one-cycle pulse, ``LK_RESET`` read 1 in
+one transfer fewer on the mutant, and ``CTRL_BUSY`` fell one transfer
+sooner. The interface says that these cycles are not fixed (section
+Resets), so no check of an outcome that it fixes can catch the mutant.
+
+The replay fetcher takes woken retry lists in turn, starting after the bank
+of the last retry that it fetched. The mutant also moves the turn back to
+bank 0 whenever it fetches from the replay list. In the scratch case a
+three-stripe retry in bank 0 and a one-stripe retry in bank 2 both needed the
+same bank-2 stripe, a bank-1 retry had been fetched before, and one release
+freed entries in banks 0 to 2 at once. The block granted the bank-2 retry
+first. The mutant did the same when no woken waiter was fetched in between,
+and granted the bank-0 retry first when one was. The interface leaves the
+order between retries of different banks free (section Where requests meet,
+set full), and the reference model follows a third rule, the lowest woken
+bank first. A case with such retries must therefore run with the model's
+prediction off and accept either grant.
 
 These stand as known survivors. The mutant draw gave the same figures and
 the same six survivors after the last RTL changes (the release queue's head
@@ -126,8 +161,9 @@ on met3 and met4, when a met3 or met4 wire is narrower than twice the layer
 width, or when its wiring leaves met3 and met4 other than to reach a pin.
 Each stretch off those layers must touch a pin and be at most 5 um long,
 enough to climb from a pin on li1 or met1 to a free track at the doubled
-spacing. Spacing is taken from the rule that the router applies and is not
-measured.
+spacing. A stretch touches a pin when one of its shapes lies over a pin of
+its net, since the router marks no pin in the wires it writes. Spacing is
+taken from the rule that the router applies and is not measured.
 
 ``make clock-skew`` times each corner in a session of its own, with the
 functional SDC read after the tree is marked as built, so that clocks are
@@ -146,8 +182,9 @@ slow corner the late ratio must be 1.05 x 1.08 = 1.134 on cells and
 1.10.
 
 Each self-test passes only when its check fails on the planted fault. The
-clock-net check lists the net behind the ``lk_clk`` root buffer once its rule
-is removed. The skew check names a register whose clock pin was
+clock-net check lists the net behind the ``lk_clk`` root cell once its rule
+is removed, and lists it again with a stretch away from any pin once the
+cell that it drives is moved 40 um, which leaves the old via stack behind. The skew check names a register whose clock pin was
 disconnected, and with the busiest ``lk_clk`` leaf buffer replaced by a delay
 cell it reports the delayed registers as the latest sinks. The derate check,
 given an SDC copy whose grade leaves out aging, finds 1.05 where 1.134 is
@@ -244,7 +281,15 @@ Results of the layout checks on run r07:
      - slow and fast
      - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
 
-On run r09, the flow as committed, the scan shift and four-state runs and
+On run r10 the scan shift and four-state runs, the derate check and the
+clock insertion and skew check passed at every corner: ``lk_clk`` arrived
+at 2.754 to 3.346 ns at ss (skew 0.591 ns), and ``hclk`` at 0.873 to
+1.068 ns. The clock-net report listed 160 exceptions on 80 trunk nets, all
+met1 and met2 stretches of 5 to 95 um, 8 of them away from any pin. Before
+the report took shapes over pins as their access it listed 660, nearly all
+via stacks at pins. Both clock-net self-tests passed on run r10's database.
+
+On run r09 the scan shift and four-state runs and
 the derate check passed again with the same figures. The clock-net report
 listed 485 exceptions on 53 trunk nets, and ``lk_clk`` arrived at 3.144 to
 4.451 ns at ss (skew 1.307 ns) and 1.639 to 2.267 ns at tt (skew 0.628 ns),

@@ -125,6 +125,17 @@ $(FLOW_DIR)/final.gds: $(FLOW_STAMPS)/finish | $(FLOW_DIR)/5_route.odb
 
 flow-finish: $(FLOW_DIR)/final.gds
 
+# ECO round on the routed database, with its own extraction. It is not yet
+# part of the chain to GDS: its antenna round stopped with GRT-0232 in run
+# r10, so finish reads the routed database.
+$(FLOW_STAMPS)/eco: FORCE $(FLOW_STAMPS)/route
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/eco.tcl)
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_STAMPS)/eco | $(FLOW_DIR)/5_route.odb
+	$(call flow_run,eco,$(OPENROAD_RUN) flow/lock_manager/eco.tcl)
+
+flow-eco: $(FLOW_DIR)/5_eco.odb
+
 # Hand-off views: abstract, netlist, SDC, GDS, DEF, SPEF, and a timing
 # model for each corner from a session of its own
 $(FLOW_DIR)/handoff/lock_manager.lef: $(FLOW_DIR)/final.gds flow/lock_manager/handoff.tcl
@@ -133,15 +144,6 @@ $(FLOW_DIR)/handoff/lock_manager.lef: $(FLOW_DIR)/final.gds flow/lock_manager/ha
 	$(call flow_run,handoff_slow,HANDOFF_CORNER=slow $(OPENROAD_RUN) flow/lock_manager/handoff.tcl)
 
 flow-handoff: $(FLOW_DIR)/handoff/lock_manager.lef
-
-# ECO round on the final database, run when an ECO asks for it
-$(FLOW_STAMPS)/eco: FORCE $(FLOW_STAMPS)/finish
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/finish $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/eco.tcl)
-
-$(FLOW_DIR)/eco.odb: $(FLOW_STAMPS)/eco | $(FLOW_DIR)/final.gds
-	$(call flow_run,eco,$(OPENROAD_RUN) flow/lock_manager/eco.tcl)
-
-flow-eco: $(FLOW_DIR)/eco.odb
 
 # The project's own floorplan and scan check on the placed database
 check-floorplan: $(FLOW_DIR)/3_global.odb

@@ -111,7 +111,27 @@ sign-off run recorded.
      - 1 (m4.2); 2 router; 30 antenna nets
      - 5.039
      - 19,900 and 3,799 diodes
-   * - r10_route_fixes
+   * - r10_new_tree
+     - 4e3c6dd (route), 9f50f5b (trees)
+     - GDS and whole sign-off, OPEN (ECO stage stopped, finish on the routed database)
+     - -1.470
+     - -181
+     - +0.056
+     - 0
+     - 0 router; 43 antenna nets
+     - 5.039
+     - 19,982 and 4,297 diodes
+   * - r11 (in r10_new_tree)
+     - working tree after c0123a2
+     - clock tree (not routed)
+     - +0.095 before (placement)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 5.039
+     - not counted
+   * - r12_route_fixes
      - 5b60cca
      - GDS; antenna, routing and DRC of sign-off
      - -0.864 (finish stage)

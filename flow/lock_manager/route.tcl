@@ -33,6 +33,17 @@ global_route -congestion_iterations 50 -verbose
 
 # Diodes where a net's metal exceeds the antenna ratio
 repair_antennas $diode_cell -iterations 8 -ratio_margin $antenna_margin
+
+# The last electrical repair sees the diodes. In run r09 the diodes went in
+# after it, and 289 pins ended over the 1.0 ns slew limit at the slow
+# corner. The global routes are being edited here, so the repair works on
+# a placement estimate of the wires, and the routes follow its changes.
+global_route -start_incremental
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+global_route -end_incremental -congestion_iterations 50
+global_connect
 check_placement -verbose
 
 # Fill and decap cells go in before detailed routing, since cells added to a

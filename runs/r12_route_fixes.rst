@@ -1,4 +1,4 @@
-Run 10: antenna nets and the bank-3 pin marker
+Run 12: antenna nets and the bank-3 pin marker
 ==============================================
 
 Runs 7 to 9 all ended routing with 30 nets over the antenna ratio and two
@@ -6,7 +6,8 @@ met4 spacing markers at one SRAM pin, ``u_core.u_bank3.read_data1[23]``,
 which sign-off's DRC reports as its only ``m4.2`` marker. We read both in
 run 9's routed database, tried the fixes on a copy of it, and then built
 the block again from a clean folder with the fixes in place, at three
-threads, at commit 5b60cca::
+threads, at commit 5b60cca. That commit holds run 9's flow and clock trees,
+not run 10's::
 
     make flow-finish FLOW_DIR=build/flow/v1 FLOW_THREADS=3
     signoff run signoff/lock_manager.toml -j 1 -D flow=build/flow/v1 --only antenna,routing,drc --out build/signoff/v1
@@ -188,7 +189,7 @@ its own::
 
    * - Figure
      - Run 9
-     - Run 10
+     - Run 12
    * - antenna nets after the first detailed route
      - 30
      - 21
@@ -223,7 +224,7 @@ its own::
 Sign-off's antenna check found no net over the ratio, its DRC no marker,
 and its routing check no marker, open or short. Each failed only on its
 pending row (the 30 nets, ``m4.2`` and the router's met4 markers at the
-bank-3 pin), which now has nothing under it, and those rows are taken out::
+bank-3 pin), which now had nothing under it::
 
     FAIL  antenna      1 of 2 items passed, 122 s
             fail pending/nets: nothing fails under the pending row lock_manager:antenna:nets: remove the row
@@ -232,7 +233,12 @@ bank-3 pin), which now has nothing under it, and those rows are taken out::
     FAIL  routing      6 of 7 items passed, 3259 s
             fail pending/rules/Metal_Spacing/met4: nothing fails under the pending row lock_manager:routing:rules/Metal_Spacing/met4: remove the row
 
-The other groups of sign-off were not run on this build.
+The other groups of sign-off were not run on this build. Run 10, whose
+grid is still run 9's, routed without the bank-3 marker as well, so the
+marker also depends on the wiring round the pin. The halo removes the
+cramped strap end that every marker so far sat in. Run 10's 43 antenna nets
+stay on the pending list until a build with these changes and run 10's flow
+has been checked.
 
 The two longest SRAM input wires, bank 0's way-0 ``addr0[1]`` and
 ``addr0[2]``, are on the macro's west edge, which is flush with the core.
