@@ -80,7 +80,7 @@ flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 # Global placement with scan stitched, legalized
 $(FLOW_STAMPS)/global: FORCE $(FLOW_STAMPS)/floorplan
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/floorplan $(FLOW_COMMON) $(FLOW_SDC) flow/lib/scan.tcl flow/lock_manager/global.tcl)
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/floorplan $(FLOW_COMMON) $(FLOW_SDC) flow/lib/scan.tcl flow/lib/cluster.tcl flow/lock_manager/global.tcl)
 
 $(FLOW_DIR)/3_global.odb: $(FLOW_STAMPS)/global | $(FLOW_DIR)/2_floorplan.odb
 	$(call flow_run,global,$(OPENROAD_RUN) flow/lock_manager/global.tcl)

@@ -3,6 +3,7 @@ source flow/lock_manager/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/lib/cluster.tcl
 
 flow::open_stage 2_floorplan
 set_dont_use $dont_use
@@ -15,7 +16,52 @@ puts "scan: [scan::swap] flops swapped for scan flops"
 # the placer's timing updates local; left whole, each resized flop had the
 # timer rebuild a 4,000-pin net.
 repair_design -pre_placement
+
+# The hazard window and the decide logic are placed together in the middle
+# of the channel between the macro rows. Left to the placer, the window
+# followed each bank's macros, and the first-obstacle logic that joins the
+# four banks made the decide stage cross the die twice in one cycle (run r09,
+# 2.3 to 2.9 mm and 5 ns of buffers on the worst paths). The macro data and
+# the write words now cross once each, in the compare and write stages.
+set decide_registers {
+    u_core.u_window.*
+    u_core.compare_op*
+    u_core.decide_input*
+    u_core.decide_op*
+    u_core.u_waiter.stage_*
+    u_core.write_stage_way*
+    u_core.grant_stage*
+    u_core.grant_returned*
+    u_core.wake_returned*
+    u_core.core_events*
+}
+# The region is filled to less than the placement density. At 0.6 the
+# clock trunks through it failed global routing (GRT-0183, heap underflow).
+set decide_density 0.5
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set channel_bottom [$core yMin]
+set channel_top [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMax] < $core_middle} {
+            set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+        } else {
+            set channel_top [expr {min($channel_top, [$box yMin])}]
+        }
+    }
+}
+set decide_group [cluster::fence decide [cluster::cone [cluster::registers $decide_registers]] \
+    [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {($channel_bottom + $channel_top) / 2.0 / $dbu}] $decide_density 1]
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# The region holds during global placement only, so that later repairs can
+# put their buffers anywhere. Legalization moves the cells little.
+cluster::release $decide_group
 
 # Chains follow the placed flops. The first stage of a synchronizer may not
 # end a chain, where it would drive the scan output.
