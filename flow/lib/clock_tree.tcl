@@ -288,27 +288,25 @@ proc tree::latest {inst} {
     return $latest
 }
 
-proc tree::output_slew {inst} {
-    set pin [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    return [get_property [timer_pin $pin] slew_max]
-}
-
-# Delay matching at the leaves. A leaf whose registers are early against
-# the latest arrival of the tree takes a slower cell of the list. Each
-# cell's added delay is measured once on a leaf of typical load, and a leaf
-# takes the slowest cell whose addition fits in its lead. The wire estimate
-# is made again after the changes, since the timer keeps each old driver's
-# view of its net until then, and a leaf that then ends up late or over the
-# slew limit (ns) goes back one cell at a time.
-proc tree::match {port cells slew_limit} {
+# Delay matching at the leaves. An early leaf keeps its buffer and gets a
+# delay cell in front of it, so that its registers see the same sharp edge
+# as every other leaf's (run r10 swapped the leaf buffer itself for a slower
+# one, and its registers' clock pins then rose in up to 193 ps at the
+# typical corner). Each cell's added delay is measured once, on the earliest
+# leaf, and every early leaf takes the cell whose delay comes nearest to its
+# lead without passing it by more than the tolerance (ns). The wire estimate
+# is made again after the changes, and a leaf then late goes back one cell.
+proc tree::match {port cells tolerance} {
+    variable buffer
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set leaves {}
     foreach net [flow::clock_nets_of [list [[$block findBTerm $port] getNet]]] {
         if {![flow::is_leaf_net $net]} {
             continue
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq [lindex $cells 0]} {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $buffer} {
                 lappend leaves [$iterm getInst]
             }
         }
@@ -325,64 +323,70 @@ proc tree::match {port cells slew_limit} {
         set target [expr {max($target, $arrival)}]
     }
 
-    # Added delay of each cell, measured on one leaf of each size class,
-    # since the delay cells slow down more than a buffer with load
-    set classes {}
-    foreach leaf $leaves {
-        set loads [llength [[[lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet] getITerms]]
-        dict lappend classes [expr {min($loads / 8, 3)}] $leaf
-    }
+    set sample [lindex [lsort -real -index 1 [lmap leaf $leaves { list $leaf [dict get $arrivals $leaf] }]] 0 0]
+    set delay [add_delay $sample [lindex $cells 0] $dbu]
     set added {}
-    foreach class [dict keys $classes] {
-        set sample [lindex [dict get $classes $class] 0]
-        set base [dict get $arrivals $sample]
-        foreach cell $cells {
-            $sample swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            dict set added $class $cell [expr {[latest $sample] - $base}]
-        }
-        $sample swapMaster [[ord::get_db] findMaster [lindex $cells 0]]
-        puts "clock: leaves of class $class, added delay [lmap {cell delay} [dict get $added $class] { format "%s %.3f" [string range $cell 16 end] $delay }]"
+    foreach cell $cells {
+        $delay swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        dict set added $cell [expr {[latest $sample] - [dict get $arrivals $sample]}]
     }
-    set class_of {}
-    dict for {class members} $classes {
-        foreach leaf $members {
-            dict set class_of $leaf $class
-        }
-    }
+    puts "clock: $port delay cells add [lmap {cell time} $added { format "%s %.3f" [string range $cell 16 end] $time }]"
 
+    set delays [dict create $sample $delay]
     foreach leaf $leaves {
         set lead [expr {$target - [dict get $arrivals $leaf]}]
-        set delays [dict get $added [dict get $class_of $leaf]]
-        set best [lindex $cells 0]
-        foreach cell $cells {
-            if {[dict get $delays $cell] <= $lead && [dict get $delays $cell] > [dict get $delays $best]} {
+        set best {}
+        set error $lead
+        dict for {cell time} $added {
+            if {$time <= $lead + $tolerance && abs($lead - $time) < $error} {
                 set best $cell
+                set error [expr {abs($lead - $time)}]
             }
         }
-        $leaf swapMaster [[ord::get_db] findMaster $best]
+        if {$leaf eq $sample} {
+            if {$best eq {}} {
+                set best [lindex $cells 0]
+            }
+            $delay swapMaster [[ord::get_db] findMaster $best]
+        } elseif {$best ne {}} {
+            set cell [add_delay $leaf $best $dbu]
+            dict set delays $leaf $cell
+        }
     }
 
-    # Late or fast-edged leaves step back toward the first cell
+    # Late leaves step back toward the fastest cell
+    set order [lsort -real -index 1 [lmap {cell time} $added { list $cell $time }]]
     for {set round 0} {$round < 4} {incr round} {
         estimate_parasitics -placement
         set moved 0
-        foreach leaf $leaves {
-            set cell [[$leaf getMaster] getName]
-            if {$cell eq [lindex $cells 0] || ([latest $leaf] <= $target && [output_slew $leaf] <= $slew_limit)} {
+        dict for {leaf cell} $delays {
+            if {[latest $leaf] <= $target + $tolerance} {
                 continue
             }
-            set delays [dict get $added [dict get $class_of $leaf]]
-            set faster [lindex [lsort -real -index 1 [lmap candidate $cells {
-                expr {[dict get $delays $candidate] < [dict get $delays $cell] ? [list $candidate [dict get $delays $candidate]] : [continue]}
-            }]] end 0]
-            $leaf swapMaster [[ord::get_db] findMaster $faster]
-            incr moved
+            set index [lsearch -index 0 $order [[$cell getMaster] getName]]
+            if {$index > 0} {
+                $cell swapMaster [[ord::get_db] findMaster [lindex $order [expr {$index - 1}] 0]]
+                incr moved
+            }
         }
         if {!$moved} {
             break
         }
     }
-    set changed [llength [lmap leaf $leaves { expr {[[$leaf getMaster] getName] ne [lindex $cells 0] ? $leaf : [continue]} }]]
-    puts "clock: $port leaves matched to [format %.3f $target] ns at the slow corner, $changed of [llength $leaves] slowed"
+    puts "clock: $port leaves matched to [format %.3f $target] ns at the slow corner, [dict size $delays] of [llength $leaves] delayed"
+}
+
+# A delay cell in front of the leaf's input, at the leaf. Returns the cell.
+proc tree::add_delay {leaf cell dbu} {
+    set input [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    set box [$leaf getBBox]
+    insert_buffer -buffer_cell $cell -load_pins [sta::find_pin [$leaf getName]/[[$input getMTerm] getName]] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name clock_delay -net_name clock_delay
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
 }

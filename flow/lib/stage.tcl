@@ -33,7 +33,11 @@ proc flow::set_rc {} {
     foreach {via resistance} $::via_rc {
         set_layer_rc -via $via -resistance $resistance
     }
-    set_wire_rc -signal -layer met2
+    # Signal wires as routed: run r10's nets lay 28% on met1, 41% on met2,
+    # 25% on met3 and 6% on met4. A met2-only estimate made them
+    # 35% more resistive than that, so repair sized the long nets of the
+    # decide stage for delay that routing did not have.
+    set_wire_rc -signal -resistance 6.59e-4 -capacitance 1.67e-4
 
     # The routed trees of run r09 came out nearer to a met3 estimate of the
     # clock wires than to a met4 one.

@@ -17,12 +17,11 @@ foreach port $clock_ports {
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 
-# Early leaves are slowed toward the latest register of their tree. The
-# slew limit keeps the clock pins within 150 ps at the typical corner.
+# Early leaves are slowed toward the latest register of their tree
 set ::clock_tree_built 1
 flow::constrain
 foreach port $clock_ports {
-    tree::match $port $clock_match_cells $clock_match_slew
+    tree::match $port $clock_delay_cells $clock_match_tolerance
 }
 
 # Trunk nets: every clock net from the root to the last buffer level, that

@@ -96,18 +96,18 @@ set clock_leaf_span 100
 set clock_gated_span 200
 set clock_branch_limit 8
 set clock_branch_span 500
-set clock_match_slew 0.25
-set clock_match_cells {
-    sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_4
+set clock_match_tolerance 0.02
+set clock_delay_cells {
+    sky130_fd_sc_hd__clkbuf_1
     sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkdlybuf4s15_2
-    sky130_fd_sc_hd__clkdlybuf4s25_2
-    sky130_fd_sc_hd__clkdlybuf4s50_2
+    sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s25_2
     sky130_fd_sc_hd__clkdlybuf4s50_1
+    sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 
 # Routing. Global routing keeps part of each layer free for the detailed
