@@ -532,10 +532,15 @@ stages from the pin to a register.
 
 After placement the script matches delays at the leaves. Leaves with few
 registers, or with a short path from the pin, arrive early. Each early leaf
-takes the slowest cell from a list of buffers and clock delay buffers
-(``clkdlybuf4s*``) whose added delay fits in its lead on the latest
-register, with its output slew within 0.25 ns at the slow corner. The added
-delay of each cell is measured on one leaf of each size class.
+keeps its ``clkbuf_16`` and gets a delay cell in front of it, chosen from
+``clkbuf_1``, ``clkbuf_2`` and the clock delay buffers (``clkdlybuf4s*``)
+as the one whose added delay comes nearest to its lead on the latest
+register, passing it by at most 20 ps. The added delay of each cell is
+measured once, on the earliest leaf. A delay cell drives one buffer input
+beside it, so its delay hardly depends on where it stands, and the
+registers keep the leaf buffer's edge. Run r10 instead swapped the leaf
+buffer itself for a slower cell, and its registers' clock pins then rose
+in up to 193 ps at the typical corner, against the 150 ps limit.
 
 The budget per stage at ss_100C_1v60, with the late derate, is as follows.
 The figures are the placement estimates of run r10 with the wires taken at
@@ -562,7 +567,10 @@ of run r09 than a met4 estimate.
      - 0.3 (gate 0.55)
    * - leaf
      - up to 24 registers
-     - 0.45, up to 1.2 more where matched
+     - 0.45
+   * - delay cell, where matched
+     - one leaf buffer
+     - up to the leaf's lead
    * - total
      -
      - 3.5 at most

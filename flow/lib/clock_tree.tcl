@@ -173,19 +173,33 @@ proc tree::build {port leaf_limit leaf_span gated_span branch_limit branch_span}
     }
 
     # Each gate drives its own leaves, from their centre
+    set buffered {}
     foreach pin $gates {
         set cell [$pin getInst]
         set gated [[$cell findITerm GCLK] getNet]
         set loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         set points {}
+        set gated_leaves {}
         foreach group [groups [lmap load $loads { concat [centre $load] $load }] $leaf_limit $gated_span] {
             set leaf [drive $port [lmap item $group { lindex $item 2 }]]
-            $leaf connect $gated
+            lappend gated_leaves $leaf
             lappend points [centre $leaf]
         }
         set x [expr {round(double([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]]) / [llength $points])}]
         set y [expr {round(double([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]]) / [llength $points])}]
         $cell setLocation {*}[outside_macros $x $y]
+
+        # Several leaves hang from a buffer beside the gate. Driven by the
+        # gate alone, the leaves of bank 0's access gate (spread over 600 um
+        # around the decide logic in run r13) saw a 0.9 ns edge and arrived
+        # 0.6 ns after the free leaves.
+        dict set buffered $pin [expr {[llength $gated_leaves] > 1}]
+        if {[dict get $buffered $pin]} {
+            set gated_leaves [list [place_cell $port $buffer $x $y $gated_leaves]]
+        }
+        foreach leaf $gated_leaves {
+            $leaf connect $gated
+        }
 
         # The wrapper's smallest gate took 1.2 ns to drive two leaves.
         $cell swapMaster [[ord::get_db] findMaster $gate]
@@ -206,20 +220,24 @@ proc tree::build {port leaf_limit leaf_span gated_span branch_limit branch_span}
     set root [place_cell $port $root_cell $x $y $pins]
     $root connect $net
 
-    # Gates join the nearest driver two levels above the branches, on the
-    # root's net, or on the pin's net when there is no level at all. Each
-    # of these has an even number of inverters above it.
-    if {$bottom == 0} {
-        set candidates {}
-    } elseif {$bottom == 1} {
-        set candidates [list [list [$root getInst] $x $y]]
-    } else {
-        set candidates [dict get $drivers [expr {$bottom - 2}]]
-    }
+    # A gate joins the nearest driver two levels above the branches, since
+    # it stands in for an inverter and a branch. A gate with a buffer of its
+    # own joins four levels above them. On run r13's placement, a gate and
+    # its buffer took 0.93 ns where an inverter and a branch took 0.44, and
+    # the four stages below that level 0.97. Each of these drivers has an
+    # even number of inverters above it. Above the first level the candidate
+    # is the root, and above the root the pin's own net.
     foreach pin $gates {
-        if {![llength $candidates]} {
+        set drop [expr {[dict get $buffered $pin] ? 4 : 2}]
+        set level [expr {$bottom - $drop}]
+        if {$level <= -2} {
             $pin connect $net
             continue
+        }
+        if {$level == -1} {
+            set candidates [list [list [$root getInst] $x $y]]
+        } else {
+            set candidates [dict get $drivers $level]
         }
         lassign [centre $pin] gate_x gate_y
         set nearest [lindex [lsort -real -index 0 [lmap candidate $candidates {
@@ -299,7 +317,6 @@ proc tree::latest {inst} {
 proc tree::match {port cells tolerance} {
     variable buffer
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set leaves {}
     foreach net [flow::clock_nets_of [list [[$block findBTerm $port] getNet]]] {
         if {![flow::is_leaf_net $net]} {
@@ -324,14 +341,14 @@ proc tree::match {port cells tolerance} {
     }
 
     set sample [lindex [lsort -real -index 1 [lmap leaf $leaves { list $leaf [dict get $arrivals $leaf] }]] 0 0]
-    set delay [add_delay $sample [lindex $cells 0] $dbu]
+    set delay [add_delay $port $sample [lindex $cells 0]]
     set added {}
     foreach cell $cells {
         $delay swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
         dict set added $cell [expr {[latest $sample] - [dict get $arrivals $sample]}]
     }
-    puts "clock: $port delay cells add [lmap {cell time} $added { format "%s %.3f" [string range $cell 16 end] $time }]"
+    puts "clock: $port delay cells add [lmap {cell time} $added { format "%s %.3f" [string range $cell 17 end] $time }]"
 
     set delays [dict create $sample $delay]
     foreach leaf $leaves {
@@ -350,7 +367,7 @@ proc tree::match {port cells tolerance} {
             }
             $delay swapMaster [[ord::get_db] findMaster $best]
         } elseif {$best ne {}} {
-            set cell [add_delay $leaf $best $dbu]
+            set cell [add_delay $port $leaf $best]
             dict set delays $leaf $cell
         }
     }
@@ -378,15 +395,12 @@ proc tree::match {port cells tolerance} {
 }
 
 # A delay cell in front of the leaf's input, at the leaf. Returns the cell.
-proc tree::add_delay {leaf cell dbu} {
+proc tree::add_delay {port leaf cell} {
     set input [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-    set box [$leaf getBBox]
-    insert_buffer -buffer_cell $cell -load_pins [sta::find_pin [$leaf getName]/[[$input getMTerm] getName]] \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name clock_delay -net_name clock_delay
-    foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
+    set net [$input getNet]
+    $input disconnect
+    lassign [centre $leaf] x y
+    set pin [place_cell $port $cell $x $y [list $input]]
+    $pin connect $net
+    return [$pin getInst]
 }
