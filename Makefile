@@ -9,6 +9,7 @@ include model/model.mk
 include flow/flow.mk
 include tests/sim.mk
 include tests/layout.mk
+include tests/handoff.mk
 
 .PHONY: help bench mutants coverage early ci ci-function signoff own-checks clean picture
 
@@ -18,6 +19,7 @@ help:
 	@echo "make model      both Murphi models (not in CI)"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make ci         what CI runs"
+	@echo "make handoff    hand-off views of the final database, read back"
 	@echo "make signoff    every stage to GDS and the hand-off views, then the"
 	@echo "                whole sign-off and the project's own checks"
 

@@ -42,7 +42,7 @@ define flow_run
 endef
 
 .PHONY: FORCE place flow-synth flow-views flow-floorplan flow-global flow-place flow-cts flow-route flow-finish flow-handoff flow-eco
-.PHONY: ci-place check-floorplan test-grade flow-clean
+.PHONY: handoff ci-place check-floorplan test-grade flow-clean
 
 # Tool versions count as inputs too
 $(FLOW_STAMPS)/tools: FORCE
@@ -136,14 +136,56 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_STAMPS)/eco | $(FLOW_DIR)/5_route.odb
 
 flow-eco: $(FLOW_DIR)/5_eco.odb
 
-# Hand-off views: abstract, netlist, SDC, GDS, DEF, SPEF, and a timing
-# model for each corner from a session of its own
-$(FLOW_DIR)/handoff/lock_manager.lef: $(FLOW_DIR)/final.gds flow/lock_manager/handoff.tcl
-	$(call flow_run,handoff_fast,HANDOFF_CORNER=fast $(OPENROAD_RUN) flow/lock_manager/handoff.tcl)
-	$(call flow_run,handoff_typical,HANDOFF_CORNER=typical $(OPENROAD_RUN) flow/lock_manager/handoff.tcl)
-	$(call flow_run,handoff_slow,HANDOFF_CORNER=slow $(OPENROAD_RUN) flow/lock_manager/handoff.tcl)
+# Hand-off views in $(HANDOFF_DIR): GDS, DEF, abstract LEF, netlist, SPEF
+# and a timing model per corner, and SDC per mode and corner. They read the
+# finish stage's outputs and never build them, so that a copied run folder
+# gets its views without the flow; make signoff runs flow-finish first.
+# Each corner's model and each mode's constraints come from a session of
+# their own. The clock-net report goes beside the views, and make reads
+# every view back before the target passes.
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_INPUTS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(foreach role,slow typical fast,$(FLOW_DIR)/reports/final.$(role).spef)
+HANDOFF_RUN = $(OPENROAD_RUN) flow/lock_manager/handoff.tcl
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 
-flow-handoff: $(FLOW_DIR)/handoff/lock_manager.lef
+$(HANDOFF_INPUTS):
+	@echo "handoff: no $@; make flow-finish writes it"; exit 1
+
+$(HANDOFF_DIR)/lock_manager.lef: $(HANDOFF_INPUTS) $(FLOW_COMMON) $(FLOW_SDC) flow/lib/handoff.tcl flow/lock_manager/handoff.tcl
+	@rm -f $@
+	$(call flow_run,handoff_model_fast,HANDOFF_CORNER=fast HANDOFF_VIEW=model $(HANDOFF_RUN))
+	$(call flow_run,handoff_func_fast,HANDOFF_CORNER=fast HANDOFF_VIEW=func $(HANDOFF_RUN))
+	$(call flow_run,handoff_shift_fast,HANDOFF_CORNER=fast HANDOFF_VIEW=shift $(HANDOFF_RUN))
+	$(call flow_run,handoff_model_typical,HANDOFF_CORNER=typical HANDOFF_VIEW=model $(HANDOFF_RUN))
+	$(call flow_run,handoff_func_typical,HANDOFF_CORNER=typical HANDOFF_VIEW=func $(HANDOFF_RUN))
+	$(call flow_run,handoff_shift_typical,HANDOFF_CORNER=typical HANDOFF_VIEW=shift $(HANDOFF_RUN))
+	$(call flow_run,handoff_model_slow,HANDOFF_CORNER=slow HANDOFF_VIEW=model $(HANDOFF_RUN))
+	$(call flow_run,handoff_shift_slow,HANDOFF_CORNER=slow HANDOFF_VIEW=shift $(HANDOFF_RUN))
+	$(call flow_run,handoff_func_slow,HANDOFF_CORNER=slow HANDOFF_VIEW=func $(HANDOFF_RUN))
+
+# The report is kept whatever its verdict, which make clock-nets checks. It
+# fails here only when no report was written.
+$(HANDOFF_DIR)/clock_nets.txt: $(FLOW_DIR)/final.odb $(FLOW_COMMON) tests/clock_nets.tcl
+	@mkdir -p $(@D) $(FLOW_LOGS)
+	@rm -f $@
+	@CLOCK_NETS_REPORT=$@ $(OPENROAD_RUN) tests/clock_nets.tcl > $(FLOW_LOGS)/handoff_clock_nets.log 2>&1; \
+	if grep -qxF "report: $@" $(FLOW_LOGS)/handoff_clock_nets.log && [ -s $@ ]; then \
+		echo "handoff: $@ written"; grep "^clock_nets:" $(FLOW_LOGS)/handoff_clock_nets.log; \
+	else \
+		tail -5 $(FLOW_LOGS)/handoff_clock_nets.log; echo "handoff: no clock-net report, see $(FLOW_LOGS)/handoff_clock_nets.log"; exit 1; \
+	fi
+
+# The stamp is written only when every view reads back clean.
+$(FLOW_STAMPS)/readback: $(HANDOFF_DIR)/lock_manager.lef $(wildcard tests/handoff/*.tcl tests/handoff/*.py)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(HANDOFF_PYTHON) tests/handoff/readback.py $(HANDOFF_DIR) --reference $(FLOW_DIR)/reports/handoff \
+		--logs $(FLOW_LOGS)/readback --threads $(FLOW_THREADS)
+	@touch $@
+
+handoff: $(FLOW_STAMPS)/readback $(HANDOFF_DIR)/clock_nets.txt
+
+flow-handoff: handoff
 
 # The project's own floorplan and scan check on the placed database
 check-floorplan: $(FLOW_DIR)/3_global.odb

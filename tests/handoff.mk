@@ -1,0 +1,44 @@
+# Read-back of the hand-off views on broken copies. The self-test passes
+# only when the read-back fails on each copy and names the fault put in.
+
+HANDOFF_BAD := build/tests/handoff/bad
+HANDOFF_BAD_RUN = $(HANDOFF_PYTHON) tests/handoff/readback.py $(HANDOFF_BAD) --reference $(FLOW_DIR)/reports/handoff \
+	--logs $(HANDOFF_BAD)/logs --threads $(FLOW_THREADS)
+
+.PHONY: handoff-selftest
+
+# Every view is linked from the good folder, and each case replaces one.
+handoff-selftest:
+	@test -f $(HANDOFF_DIR)/lock_manager.lef || { echo "handoff-selftest: no views in $(HANDOFF_DIR), make handoff writes them"; exit 1; }
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)
+	@for view in $(HANDOFF_DIR)/lock_manager*; do ln -s "$$(realpath $$view)" $(HANDOFF_BAD)/; done
+
+	@rm $(HANDOFF_BAD)/lock_manager_func_ss_100C_1v60.sdc
+	$(HANDOFF_PYTHON) tests/handoff/break_view.py sdc $(HANDOFF_DIR)/lock_manager_func_ss_100C_1v60.sdc \
+		$(HANDOFF_BAD)/lock_manager_func_ss_100C_1v60.sdc --name acq_bogus
+	@if $(HANDOFF_BAD_RUN) --only netlist --corners slow --modes func > $(HANDOFF_BAD)/sdc.log 2>&1; then \
+		echo "handoff-selftest: FAIL the read-back passed an SDC naming a port that does not exist"; exit 1; \
+	fi
+	@grep "FAIL" $(HANDOFF_BAD)/sdc.log
+	@grep "FAIL" $(HANDOFF_BAD)/sdc.log | grep -q "acq_bogus" || { echo "handoff-selftest: FAIL the read-back did not name acq_bogus"; exit 1; }
+
+	@rm $(HANDOFF_BAD)/lock_manager.gds
+	$(HANDOFF_PYTHON) tests/handoff/break_view.py gds $(HANDOFF_DIR)/lock_manager.gds $(HANDOFF_BAD)/lock_manager.gds --name stray
+	@if $(HANDOFF_BAD_RUN) --only gds > $(HANDOFF_BAD)/gds.log 2>&1; then \
+		echo "handoff-selftest: FAIL the read-back passed a layout with two top cells"; exit 1; \
+	fi
+	@grep "FAIL" $(HANDOFF_BAD)/gds.log
+	@grep "FAIL" $(HANDOFF_BAD)/gds.log | grep -q "2 top cells (lock_manager, stray)" || { echo "handoff-selftest: FAIL the read-back did not name the cell stray"; exit 1; }
+
+	@rm $(HANDOFF_BAD)/lock_manager_ss_100C_1v60.lib
+	$(HANDOFF_PYTHON) tests/handoff/break_view.py liberty $(HANDOFF_DIR)/lock_manager_ss_100C_1v60.lib \
+		$(HANDOFF_BAD)/lock_manager_ss_100C_1v60.lib --name acq_ready
+	@if $(HANDOFF_BAD_RUN) --only liberty --corners slow > $(HANDOFF_BAD)/liberty.log 2>&1; then \
+		echo "handoff-selftest: FAIL the read-back passed a model with a group left open"; exit 1; \
+	fi
+	@grep "FAIL" $(HANDOFF_BAD)/liberty.log
+	@grep "FAIL" $(HANDOFF_BAD)/liberty.log | grep -q "lock_manager_ss_100C_1v60.lib line [0-9]*, syntax error" || \
+		{ echo "handoff-selftest: FAIL the read-back did not find the syntax error"; exit 1; }
+
+	@echo "handoff-selftest: PASS the read-back failed on a port that does not exist, a second top cell and a group left open"

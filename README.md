@@ -84,15 +84,19 @@ OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME`.
 | `make own-checks` | scan shift and four-state simulations of the final netlist, the clock-net report, clock insertion and skew, the slow-corner derate |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make model` | both Murphi models (not in CI) |
-| `make flow-place`, `flow-route`, `flow-finish`, `flow-handoff` | the flow up to that stage |
+| `make flow-place`, `flow-route`, `flow-finish` | the flow up to that stage |
+| `make handoff` (also `flow-handoff`) | the hand-off views from the final database, the clock-net report beside them, and the read-back of every view |
 | `make flow-eco` | the ECO round on the routed database (not part of `flow-finish`) |
-| `make layout-selftest`, `scan-shift-selftest`, `four-state-selftest`, `test-grade` | each own check on a bad input, where it must fail |
+| `make layout-selftest`, `scan-shift-selftest`, `four-state-selftest`, `handoff-selftest`, `test-grade` | each own check on a bad input, where it must fail |
 
 `build/` holds every generated file. Each flow stage saves a database and
-reruns only when the content of its inputs changes. The hand-off views (GDS,
-DEF, abstract LEF, netlist, SDC, SPEF per corner and a Liberty timing model
-per corner) are written to `build/flow/lock_manager/handoff/`, and the
-clock-net report to `build/tests/layout/clock_nets.txt`.
+reruns only when the content of its inputs changes. `make handoff` writes
+the hand-off views to `build/flow/lock_manager/handoff/` (or the `handoff`
+folder of any `FLOW_DIR=` holding a finished run): GDS, DEF, abstract LEF,
+the netlist with scan, SPEF and a Liberty timing model per corner, an SDC
+per mode and corner, and the clock-net report. It then reads each view back
+with OpenROAD, OpenSTA or KLayout and writes the result of each to
+`readback.txt` in the same folder.
 
 ## Documents
 
