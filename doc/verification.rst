@@ -294,3 +294,29 @@ the derate check passed again with the same figures. The clock-net report
 listed 485 exceptions on 53 trunk nets, and ``lk_clk`` arrived at 3.144 to
 4.451 ns at ss (skew 1.307 ns) and 1.639 to 2.267 ns at tt (skew 0.628 ns),
 with the gated bank read-data registers latest; the fast corner passed.
+
+Hand-off read-back
+------------------
+
+``make handoff`` reads each hand-off view back before it passes, with the
+tool an integrator would use (integration notes, section Views). The
+summary goes to ``readback.txt`` beside the views. On the copied folder of
+run r10 all 13 lines passed, among them::
+
+    lock_manager.lef with sky130_fd_sc_hd.tlef   OpenROAD 26Q2  pass  macro lock_manager 2865.80 x 1792.48 um, 182 signal pins, ...
+    lock_manager_ss_100C_1v60.lib                OpenSTA 3.1.0  pass  cell lock_manager with 182 signal pins
+    lock_manager.v, lock_manager_func_ss_100C_1v60.sdc, lock_manager_ss_100C_1v60.spef
+                                                 OpenSTA 3.1.0  pass  182 ports, clocks hclk and lk_clk; 722 port slacks equal to those of the project SDC (largest difference 0.0001 ns); ...
+    lock_manager.gds                             KLayout        pass  top cell lock_manager alone, 2865.80 x 1792.48 um, 532 cells, KLayout 0.30.12
+    pin names                                                   pass  10 views name the same 182 signal pins
+
+``make handoff-selftest`` links the views into a scratch folder, replaces
+one at a time with a broken copy, and passes only when the read-back fails
+on each and names the fault. The copies are an SDC with an input delay on a
+port the block does not have, a layout with a second top cell, and a model
+whose ``acq_ready`` group is never closed. On run r10 it printed::
+
+    lock_manager.v, lock_manager_func_ss_100C_1v60.sdc, lock_manager_ss_100C_1v60.spef: FAIL Warning 366: lock_manager_func_ss_100C_1v60.sdc line 591, port 'acq_bogus' not found. (1 warnings or errors, ...)
+    lock_manager.gds: FAIL 2 top cells (lock_manager, stray), not lock_manager alone
+    lock_manager_ss_100C_1v60.lib: FAIL Error: 164 build/tests/handoff/bad/lock_manager_ss_100C_1v60.lib line 3900, syntax error (2 warnings or errors, ...)
+    handoff-selftest: PASS the read-back failed on a port that does not exist, a second top cell and a group left open

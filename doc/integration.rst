@@ -1,0 +1,768 @@
+Integrating the stripe lock manager
+===================================
+
+The lock manager is one flat hard block, ``lock_manager``, closed on sky130hd
+at the long-life grade with ten SRAM macros inside. Its lock ports run on
+``lk_clk`` at 80 MHz and face the scheduler on the west edge and the parity
+engine on the east edge. Its AHB-Lite register block runs on ``hclk`` at
+50 MHz and faces the fabric on the south edge. The behaviour at the ports is
+given in the interface specification and the inside of the block in the
+specification. This note gives what a chip needs to place, route, time and
+test the block.
+
+Every figure that comes from a run of the flow is collected in the two
+tables of section Figures of run r10, and the pin tables are generated from
+that run's abstract. The block is not signed off (section What is not
+signed off), so these figures will change with the release run.
+
+Views
+-----
+
+``make handoff`` writes the views into the ``handoff`` folder of the flow
+build, ``build/flow/lock_manager/handoff/`` by default. It reads the finish
+stage's database and parasitics and never runs the flow, so
+``make handoff FLOW_DIR=build/flow/r10n`` works on a copied run folder.
+``make signoff`` runs it after the finish stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``lock_manager.gds``
+     - layout, with ``lock_manager`` as its only top cell
+   * - ``lock_manager.def``
+     - routed layout
+   * - ``lock_manager.lef``
+     - abstract with the outline, pins and obstructions
+   * - ``lock_manager.v``
+     - netlist with the scan chains, without fill, tap and decap cells
+   * - ``lock_manager_CORNER.spef``
+     - extracted parasitics, maximum RC at ss, nominal at tt, minimum at ff
+   * - ``lock_manager_CORNER.lib``
+     - timing model of the functional mode, with the grade's derates
+   * - ``lock_manager_MODE_CORNER.sdc``
+     - constraints of ``func`` and ``shift``, with every port delay as a number
+   * - ``clock_nets.txt``
+     - the clock-net report (Verification, section Layout checks)
+   * - ``readback.txt``
+     - one line per view with the result of its read-back
+
+The corners are ``ss_100C_1v60`` (setup), ``tt_025C_1v80`` (power and
+clock-pin slew) and ``ff_n40C_1v95`` (hold). Each corner's model and each
+mode's constraints are written in an OpenROAD session of their own.
+
+Before ``make handoff`` passes, it reads every view back with the tool an
+integrator would use, and any warning from that tool fails the view. The
+abstract is read with the kit's technology LEF in OpenROAD. Each model is
+read in OpenSTA. The netlist is linked in OpenSTA against the kit's cell and
+SRAM Liberty files, once for each mode and corner with that SDC and SPEF.
+The layout is opened in KLayout and must hold ``lock_manager`` as its only
+top cell. The views must also name the same signal pins, and the layout must
+have the abstract's outline. ``make handoff-selftest`` shows that the
+read-back fails on an SDC that names a missing port, a layout with a second
+top cell and a model with an unclosed group.
+
+Constraints
+~~~~~~~~~~~
+
+The project's SDC files count every port delay from the mean clock arrival
+at the block's registers, through a reference pin that the sign-off's
+``sdc.tcl`` picks at each corner. The hand-off SDC has no such reference, so it can be
+read without the sign-off installation. Each port delay is converted to a
+number that counts from the clock port, by adding the reference pin's clock
+arrival at that corner (late for ``-max``, early for ``-min``) to an input
+delay and taking it off an output delay. This is why there is one SDC per
+mode and corner, and why the clocks must be propagated, as the SDC sets
+them. For example, at ss the west inputs' ``-max`` delay of 5.0 ns becomes
+5.0 ns plus the late clock arrival at the reference register.
+
+We checked the conversion by timing. The read-back times the netlist with
+the hand-off SDC and SPEF in plain OpenSTA, and every port's worst setup and
+hold slack, for rising and falling data, must equal the slack that the
+project's SDC gives in the hand-off session within 1 ps (table Figures of
+run r10, other).
+
+Timing models
+~~~~~~~~~~~~~
+
+OpenROAD's ``write_timing_model`` leaves every derate out of the model it
+writes (the same model comes out with and without the grade's derates). So
+the stage writes the model plain, measures the same arcs in the same
+session with and without the derates, and puts the derated values in. Each
+plain value must first match the model's own within 1 ps. Setup and hold
+constraints, clock-to-output delays and the clock-tree paths all carry the
+derates in force at their corner, including aging at ss. A clock-to-output
+table is moved by the derated delay at the port's own load, and its load
+slope is scaled by the late cell derate. Each model is the library
+``lock_manager_CORNER`` with one cell, ``lock_manager``, whose supply ports
+are ``pg_pin`` groups, so a netlist without supply ports links to it.
+
+Three points matter when the models are used at chip level:
+
+- The models already carry the block's derates. When the chip applies the
+  grade (section Grade), the model must be taken out of it, or its delays
+  are derated twice. For example at ss::
+
+      set_timing_derate -cell_delay -early 1.0 [get_lib_cells lock_manager_ss_100C_1v60/lock_manager]
+      set_timing_derate -cell_delay -late 1.0 [get_lib_cells lock_manager_ss_100C_1v60/lock_manager]
+
+- A model has one clock-to-output delay, the late one, which OpenSTA also
+  uses for hold. Hold at a receiver of the block's outputs must be checked
+  with the netlist and SPEF, or against the output hold slacks in table
+  Figures of run r10 (timing).
+- Time the models with propagated clocks. With ideal clocks OpenSTA takes
+  the block's own clock-tree delay out of the model's arcs.
+
+Placement and routing
+---------------------
+
+The block is a rectangle with its origin at the lower left corner. Its
+outline is in table Figures of run r10 (other). The signal pins are on met3
+at the west and east edges (0.80 by 0.30 um) and on met2 at the south edge
+(0.28 by 2.00 um). The north edge has no pin. The tables below are generated
+from the hand-off abstract by ``doc/pin_table.py``::
+
+    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run r10 --update doc/integration.rst
+
+.. pin tables begin
+
+.. list-table:: Signal pins, from the abstract of run r10
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Direction
+     - Layer
+     - Position of the pin centres (um)
+   * - west
+     - ``rel_stripe[21:0]``
+     - in
+     - met3
+     - y 873.46 to 915.62
+   * - west
+     - ``rel_count[1:0]``
+     - in
+     - met3
+     - y 874.82 to 892.50
+   * - west
+     - ``rel_tag[7:0]``
+     - in
+     - met3
+     - y 878.90 to 918.34
+   * - west
+     - ``rel_ready``
+     - out
+     - met3
+     - y 895.22
+   * - west
+     - ``rel_valid``
+     - in
+     - met3
+     - y 914.26
+   * - west
+     - ``lk_rst_n``
+     - in
+     - met3
+     - y 919.70
+   * - west
+     - ``lk_clk``
+     - in
+     - met3
+     - y 926.50
+   * - west
+     - ``acq_count[1:0]``
+     - in
+     - met3
+     - y 927.86 to 972.74
+   * - west
+     - ``acq_ready``
+     - out
+     - met3
+     - y 929.22
+   * - west
+     - ``acq_stripe[21:0]``
+     - in
+     - met3
+     - y 930.58 to 959.14
+   * - west
+     - ``acq_tag[7:0]``
+     - in
+     - met3
+     - y 960.50 to 970.02
+   * - west
+     - ``acq_valid``
+     - in
+     - met3
+     - y 971.38
+   * - east
+     - ``gnt_ready``
+     - in
+     - met3
+     - y 889.78
+   * - east
+     - ``gnt_tag[7:0]``
+     - out
+     - met3
+     - y 891.14 to 902.02
+   * - east
+     - ``gnt_valid``
+     - out
+     - met3
+     - y 899.30
+   * - south
+     - ``htrans[1:0]``
+     - in
+     - met2
+     - x 955.65 to 1429.45
+   * - south
+     - ``hwdata[31:0]``
+     - in
+     - met2
+     - x 956.57 to 1457.97
+   * - south
+     - ``scan_in[7:0]``
+     - in
+     - met2
+     - x 984.17 to 990.61
+   * - south
+     - ``haddr[7:0]``
+     - in
+     - met2
+     - x 1404.61 to 1455.21
+   * - south
+     - ``scan_out[7:0]``
+     - out
+     - met2
+     - x 1405.53 to 1459.81
+   * - south
+     - ``hsel``
+     - in
+     - met2
+     - x 1407.37
+   * - south
+     - ``hresp``
+     - out
+     - met2
+     - x 1408.29
+   * - south
+     - ``hrdata[31:0]``
+     - out
+     - met2
+     - x 1409.21 to 1460.73
+   * - south
+     - ``scan_en``
+     - in
+     - met2
+     - x 1415.65
+   * - south
+     - ``hsize[2:0]``
+     - in
+     - met2
+     - x 1416.57 to 1453.37
+   * - south
+     - ``hresetn``
+     - in
+     - met2
+     - x 1420.25
+   * - south
+     - ``hclk``
+     - in
+     - met2
+     - x 1432.67
+   * - south
+     - ``hwrite``
+     - in
+     - met2
+     - x 1434.97
+   * - south
+     - ``hreadyout``
+     - out
+     - met2
+     - x 1442.33
+   * - south
+     - ``scan_mode``
+     - in
+     - met2
+     - x 1445.09
+   * - south
+     - ``hready``
+     - in
+     - met2
+     - x 1446.01
+
+.. list-table:: Supply pins, from the abstract of run r10
+   :header-rows: 1
+
+   * - Net
+     - Side
+     - Layer
+     - Shapes (um)
+   * - VDD
+     - west
+     - met5
+     - 65 shapes of 10.0 by 1.60, y 37.28 to 1778.08 every 27.2
+   * - VDD
+     - east
+     - met5
+     - 65 shapes of 10.0 by 1.60, y 37.28 to 1778.08 every 27.2
+   * - VSS
+     - west
+     - met5
+     - 65 shapes of 10.0 by 1.60, y 23.68 to 1764.48 every 27.2
+   * - VSS
+     - east
+     - met5
+     - 65 shapes of 10.0 by 1.60, y 23.68 to 1764.48 every 27.2
+
+.. pin tables end
+
+``htrans[0]`` and ``hwdata[31:2]`` are not read by the block. The scan ports
+sit between the AHB-Lite pins on the south edge.
+
+Supply and grid
+~~~~~~~~~~~~~~~
+
+The block has one supply pair, ``VDD`` at 1.8 V and ``VSS``. The grid has met1
+rails along the rows, 1.6 um met4 straps every 27.6 um running north and
+south, and 1.6 um met5 straps every 27.2 um running east and west, which
+cross the SRAMs and join their ``vccd1`` and ``vssd1`` pins. The supply pins
+are the ends of the met5 straps, 10 um long, at the west and east edges
+(table Supply pins above). The chip's met5 straps or rings must meet them at
+both edges.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing may be routed over the block's shapes. The abstract obstructs li1
+to met5 over the whole width, from the south edge up to the top of the
+block's own shapes, so only a strip about 10 um high (the core margin) is
+free along the north edge. met5 is taken by the block's straps and is the
+top layer of the kit, so there is no layer left above the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, ``func``
+     - Period, ``shift``
+     - Uncertainty, hold and setup
+   * - ``lk_clk``
+     - west, met3
+     - 12.5 ns
+     - 40 ns
+     - 50 ps and 375 ps (1.2 ns in ``shift``)
+   * - ``hclk``
+     - south, met2
+     - 20 ns, asynchronous to ``lk_clk``
+     - 40 ns
+     - 50 ps and 600 ps (1.2 ns in ``shift``)
+
+Each clock has its own tree inside the block, which the flow builds and
+balances itself (specification, section Clock trees). The insertion delay
+from each clock pin to the registers and SRAM clock pins, at each corner, is
+in table Figures of run r10 (timing). The chip's tree should bring each
+clock to the block's pin early by the block's insertion delay, so that the
+block's registers are clocked together with the neighbours' registers.
+
+The port budgets count from the mean clock arrival at the block's
+registers, taken midway between the early and the late arrival of each
+register and then averaged over the clock's registers. Sign-off holds every
+register on a port path within 0.5 ns of that mean for ``lk_clk`` and 0.6 ns
+for ``hclk``. So a neighbour whose own registers see the clock at the
+block's mean arrival sees the budgets below unchanged.
+
+Port budgets
+------------
+
+Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output
+drives 10 fF, 20 fF on the grant ports. Each valid and ready output comes
+straight from a flop, and so do ``gnt_tag``, ``hrdata``, ``hreadyout`` and
+``hresp``. The table gives the functional mode, where an input delay is the
+time after the mean clock arrival at which the neighbour's data is valid at
+the pin, and an output delay is what the neighbour needs before the next
+edge. Each ``-min`` delay is 0. The neighbour keeps its data to the block
+stable up to the block's mean clock arrival, and may need the block's
+outputs stable up to that time but no later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output delay, ``-max``
+     - What it assumes of the neighbour
+   * - acquire and release, west
+     - ``acq_*``, ``rel_*``
+     - ``lk_clk``
+     - 5.0 ns
+     - The scheduler sits against the west edge. It launches on the same
+       clock and has 5.0 ns for its clock-to-output and the wire to the
+       pin, and 5.0 ns before its own registers for ``acq_ready`` and
+       ``rel_ready``. The block keeps 7.5 ns to reach its registers at the
+       centre, about 1.4 mm in.
+   * - grant, east
+     - ``gnt_*``
+     - ``lk_clk``
+     - 6.25 ns
+     - The parity engine is across a routing channel. Half the period is
+       given to each side, and the neighbour's half includes the channel
+       wire (20 fF at the pin). The grant queue's output register sits at
+       the east edge.
+   * - AHB-Lite, south
+     - ``h*`` except ``hclk`` and ``hresetn``
+     - ``hclk``
+     - 9.0 ns
+     - The fabric has 9.0 ns of the 20 ns period for its address and write
+       data, and 9.0 ns for the read data and response after they leave the
+       block's flops.
+   * - scan, south
+     - ``scan_in``, ``scan_out``
+     - ``lk_clk`` (chains 0 to 6), ``hclk`` (chain 7)
+     - 5.0 ns (9.0 ns on chain 7)
+     - The chain ends are timed with the lock ports' budget, and chain 7
+       with the register block's.
+
+In ``shift`` mode the interfaces keep these budgets and the scan ports get
+16 ns of the 40 ns period. The resets ``lk_rst_n`` and ``hresetn`` have a
+bound of 12.5 ns to every register, without clock latency, and no hold
+check, because each is released through a synchronizer (section Resets).
+The crossings between ``lk_clk`` and ``hclk`` are inside the block and need
+nothing from the chip.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer in its own domain. The logic
+leaves reset on the second rising clock edge after the reset pin rises, so
+its clock must run at the release. The two resets may be applied in any
+order, together or alone, and a reset of one domain never needs the other.
+Two rules bind the chip. The scheduler must be reset together with
+``lk_rst_n``, because a lock reset forgets every lock (interface
+specification, section Acquire, grant and release). ``hclk`` must run for
+at least two cycles while ``hresetn`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - While their own domain is in reset
+     - After their own domain's reset
+     - During and after a reset of the other domain
+   * - ``acq_ready``, ``rel_ready``
+     - low
+     - low during the table clear, then high
+     - unchanged, but ``ENABLE`` is 1 again after ``hresetn``, so
+       ``acq_ready`` rises even if software had cleared it
+   * - ``gnt_valid``, ``gnt_tag``
+     - ``gnt_valid`` low, queued grants lost
+     - ``gnt_valid`` low until an acquire is granted
+     - unchanged
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hresp`` low, with the bus idle
+     - a transfer whose address phase falls in reset is held with
+       ``hreadyout`` low and then completes
+     - the bus keeps running, with ``STATUS.LK_RESET`` at 1 and the
+       counters at 0 while ``lk_rst_n`` is low
+   * - ``scan_out``
+     - no reset (last flop of each chain)
+     - not defined until shifted
+     - not defined until shifted
+
+After ``lk_rst_n`` is released the lookup tables are cleared, one set per
+cycle in every bank, for 256 ``lk_clk`` cycles. ``acq_ready`` and
+``rel_ready`` stay low until the clear is done. With the two synchronizer
+stages and the ready flop, ``acq_ready`` is first high in ``lk_clk`` cycle
+259 after the reset pin rises, which the gate-level four-state simulation
+of each run shows (table Figures of run r10, other). With ``hresetn`` high,
+a ``CTRL`` value written while the lock domain is in reset is in force when
+the clear ends. In scan mode both synchronizers are bypassed, and the
+tester drives the resets directly.
+
+Test
+----
+
+Every flop is a scan flop, and the clock gates are ``sdlclkp`` cells whose
+test enable is ``scan_en``. There are eight chains, stitched by location
+after placement, each from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional value
+     - Test
+   * - ``scan_en``
+     - 0
+     - 1 shifts every chain and opens every clock gate
+   * - ``scan_mode``
+     - 0
+     - 1 bypasses both reset synchronizers, so the tester drives
+       ``lk_rst_n`` and ``hresetn`` directly
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 6
+     - ``lk_clk``
+     - 625 flops each
+   * - 7
+     - ``hclk``
+     - 71 flops
+
+In shift the tester drives both clock pins at 25 MHz (40 ns). The shift
+SDC holds ``scan_en`` and ``scan_mode`` at 1 and gives the scan pins 16 ns.
+The chains shift clean in a gate-level simulation of each run's netlist
+(Verification, section Gate-level simulations). The RTL has no scan chains
+and ties ``scan_out`` low, so only the netlist shifts. No constraint covers
+capture with ``scan_en`` low and ``scan_mode`` high.
+
+Power
+-----
+
+The power figure is taken at tt from the switching activity of the
+testbench's ``workload`` run, sustained acquires and releases without
+collisions at one request per cycle, with ``lk_clk`` at 12.5 ns and
+``hclk`` at 20 ns. The activity comes from a simulation without cell delays,
+so glitch power is left out. The SRAMs' power comes from their typical Liberty view and is an
+estimate.
+
+The IR drop is static, with each rail fed from its 130 met5 pin shapes as
+ideal sources. The limit is 3% of 1.8 V (54 mV) per rail, and it holds for
+the sum of the chip's drop up to the block's pins and the block's own drop
+from there. So the chip's grid may drop at most 54 mV less the block's
+figure at the block's pins (table Figures of run r10, other).
+
+Grade
+-----
+
+``flow/grade.tcl`` holds the long-life grade and applies it from the
+installed kit at build time. ``grade::timing``, called from the SDC, applies
+the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Value
+   * - OCV derate, every corner
+     - 5% early and late, on cell and net delays
+   * - aging derate, ss only
+     - 8% more on late cell delays (late 1.05 x 1.08 = 1.134)
+   * - SRAMs, typical view only
+     - 10% more each way on their cell delays (early 0.90, late 1.10, and
+       1.188 at ss)
+   * - data transition
+     - at most 1.0 ns
+   * - clock-path transition
+     - at most 0.5 ns
+
+``grade::trunk_rule`` makes the non-default rule ``grade_clock_trunk`` for
+the clock trunks, twice the technology's width and spacing on met3 and
+met4, from the root to the last buffer level. Every value is checked against
+the kit as it is read. A transition limit above the kit's lowest
+``default_max_transition`` (1.5 ns), a negative derate and a trunk width or
+spacing under the technology's stop the flow with ``grade: ... is looser
+than the kit's ...``. ``make test-grade`` sets each of five values looser in
+turn and passes only when each is refused (Verification, section Project
+checks on bad inputs).
+
+At chip level the grade applies in the same way. The chip's SDC sources
+``flow/grade.tcl`` (``$PDK_ROOT`` must point at the kit) after its Liberty
+files are read and its clocks are created, sets ``grade::macro_pins`` to
+the SRAMs that the chip itself instantiates (an empty list if none, since
+each name must match a cell), and calls ``grade::timing``. It then takes
+the block's models out of the derates (section Timing models). In OpenROAD,
+``grade::trunk_rule`` returns the rule for the chip's own clock trunks,
+which ``assign_ndr`` puts on each trunk net.
+
+SRAM models
+-----------
+
+The kit's SRAMs (``sky130_sram_1kbyte_1rw1r_32x256_8`` and
+``sky130_sram_2kbyte_1rw1r_32x512_8``) come with a Liberty view at
+tt_025C_1v80 only, which serves every corner. The grade adds 10% each way
+on them, but every slack on a path that starts or ends at an SRAM is an
+estimate, and so are the models' arcs through such paths and the power.
+The kit's view also sets 0.04 ns as the transition limit on the address
+and mask inputs, the last index of its table, which no cell meets. The flow
+reads a copy of the view without that limit and holds those pins to the
+1.0 ns data limit, and sign-off does the same (``[[timing.macro_pin]]`` in
+``signoff/lock_manager.toml``). An integrator who reads the kit's view
+unchanged will see those pins reported over their limit.
+
+Figures of run r10
+------------------
+
+All figures below come from run r10 (``runs/r10_new_tree.rst``): its whole
+sign-off run, its own checks, and the hand-off of its copied folder
+``build/flow/r10n``. Corners are ss, tt and ff in that order.
+
+.. list-table:: Figures of run r10, timing
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Source
+   * - ``lk_clk`` insertion, late (min, mean, max)
+     - 2.754, 2.962, 3.346 ns
+     - 1.514, 1.620, 1.798 ns
+     - 1.045, 1.114, 1.229 ns
+     - ``make clock-skew``
+   * - ``lk_clk`` insertion, early (min, mean, max)
+     - 2.328, 2.502, 2.824 ns
+     - 1.370, 1.465, 1.627 ns
+     - 0.946, 1.008, 1.112 ns
+     - ``make clock-skew``
+   * - ``hclk`` insertion, late (min, mean, max)
+     - 0.873, 0.962, 1.068 ns
+     - 0.472, 0.502, 0.537 ns
+     - 0.325, 0.340, 0.356 ns
+     - ``make clock-skew``
+   * - ``hclk`` insertion, early (min, mean, max)
+     - 0.746, 0.821, 0.910 ns
+     - 0.427, 0.454, 0.486 ns
+     - 0.294, 0.307, 0.322 ns
+     - ``make clock-skew``
+   * - skew, late arrivals (``lk_clk``, ``hclk``)
+     - 0.591, 0.195 ns
+     - 0.284, 0.065 ns
+     - 0.184, 0.031 ns
+     - ``make clock-skew``
+   * - mean clock arrival, the budgets' origin (``lk_clk``, ``hclk``)
+     - 2.735, 0.892 ns
+     - 1.545, 0.478 ns
+     - 1.064, 0.324 ns
+     - sign-off
+   * - port registers' largest distance from the mean (``lk_clk``, ``hclk``)
+     - 0.346, 0.097 ns
+     - 0.147, 0.033 ns
+     - 0.080, 0.015 ns
+     - sign-off
+   * - setup, ``func`` (worst, endpoints missing)
+     - -1.470 ns, 272 of 9385, TNS -181 ns
+     - +2.852 ns
+     - +3.975 ns
+     - sign-off
+   * - hold and removal, ``func``
+     - +0.143 ns
+     - +0.136 ns
+     - +0.091 ns
+     - sign-off
+   * - setup and hold, ``shift``
+     - +5.524, +0.388 ns
+     - +9.061, +0.184 ns
+     - +10.215, +0.098 ns
+     - sign-off
+   * - port slacks, setup and hold: ``acq_*``, ``rel_*`` inputs
+     - -0.141, +0.342 ns
+     - +3.663, +0.271 ns
+     - +5.020, +0.124 ns
+     - hand-off
+   * - ``acq_ready``, ``rel_ready``
+     - +4.615, +1.718 ns
+     - +5.962, +0.819 ns
+     - +6.396, +0.511 ns
+     - hand-off
+   * - ``gnt_ready``
+     - -0.336, +0.695 ns
+     - +2.851, +0.456 ns
+     - +4.044, +0.255 ns
+     - hand-off
+   * - ``gnt_valid``, ``gnt_tag``
+     - +3.021, +1.649 ns
+     - +4.535, +0.785 ns
+     - +5.008, +0.498 ns
+     - hand-off
+   * - AHB-Lite inputs
+     - +5.624, +0.383 ns
+     - +8.179, +0.182 ns
+     - +8.999, +0.097 ns
+     - hand-off
+   * - AHB-Lite outputs
+     - +8.795, +0.914 ns
+     - +9.688, +0.431 ns
+     - +9.958, +0.249 ns
+     - hand-off
+   * - ``scan_in``, ``scan_out`` (``func``)
+     - +4.046, +0.356 ns
+     - +5.639, +0.332 ns
+     - +6.149, +0.193 ns
+     - hand-off
+
+The insertion delays are measured from the clock pin with the SDC's
+``buf_4`` driver and the grade's derates. The port slacks are those of the
+hand-off sessions, on the finish stage's parasitics, in the functional mode.
+The sign-off figures come from its own extraction.
+
+.. list-table:: Figures of run r10, other
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - outline
+     - 2865.80 by 1792.48 um (5.137 mm2)
+     - abstract
+   * - power at tt, ``workload`` activity
+     - 115.0 mW: SRAMs 83.7, sequential 15.7, clock 10.2, combinational
+       5.4 (leakage 0.11 of these)
+     - sign-off
+   * - static IR drop
+     - ``VDD`` 0.332% (5.98 mV), ``VSS`` 0.325% (5.84 mV), both at the
+       waiter SRAMs
+     - sign-off
+   * - drop left to the chip at the block's pins
+     - ``VDD`` 48.0 mV, ``VSS`` 48.2 mV
+     - 54 mV less the above
+   * - clock-pin slew at tt
+     - 192.98 ps, 2622 of 4446 pins over 150 ps
+     - sign-off
+   * - antenna
+     - 43 nets over the ratio
+     - sign-off
+   * - clock trunks off met3 and met4
+     - 160 exceptions on 80 nets, met1 and met2 stretches of 5 to 95 um
+     - ``clock_nets.txt``
+   * - scan shift
+     - 8 chains, 1,314 shifts, 6,066 bits compared, no mismatch
+     - ``make scan-shift``
+   * - first ``acq_ready`` after ``lk_rst_n``
+     - ``lk_clk`` cycle 259
+     - ``make four-state``
+   * - hand-off read-back
+     - 13 of 13 pass, 722 port slacks per mode and corner equal to the
+       project SDC's within 0.1 ps
+     - ``readback.txt``
+
+What is not signed off
+----------------------
+
+Run r10's whole sign-off ended OPEN, with 26 groups passed, and the hand-off
+views of that run carry the following misses (``signoff/pending``).
+
+- Setup at ss in the functional mode misses (table Figures of run r10,
+  timing). The worst paths are in the decide stage inside the block, but
+  the misses include the port paths from the west inputs and from
+  ``gnt_ready``, so the west and east budgets are not met at ss either.
+  Setup at tt and ff, hold at every corner and the shift mode are met.
+- Clock-pin slew at tt is above the 150 ps limit.
+- Antenna nets remain after routing.
+- Parts of the clock trunks leave met3 and met4 for more than the pin
+  access allows (``clock_nets.txt``).
+- Every figure that involves an SRAM is an estimate (section SRAM models).
+- The power misses glitch power, and the SRAM power is an estimate.
+- Capture in scan mode is not constrained (section Test).
+
+DRC, LVS, routing, IR drop and hold are clean on run r10.

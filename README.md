@@ -96,12 +96,14 @@ folder of any `FLOW_DIR=` holding a finished run): GDS, DEF, abstract LEF,
 the netlist with scan, SPEF and a Liberty timing model per corner, an SDC
 per mode and corner, and the clock-net report. It then reads each view back
 with OpenROAD, OpenSTA or KLayout and writes the result of each to
-`readback.txt` in the same folder.
+`readback.txt` in the same folder. `doc/integration.rst` describes the views
+for a chip integrator.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking and sizes
 - `doc/interface.rst`: ports, registers and the outcome of every collision
+- `doc/integration.rst`: placing, routing, timing and testing the block in a chip
 - `doc/design_review.rst`: review findings and what covers them
 - `doc/models.rst`: the Murphi models
 - `doc/verification.rst`: testbench, coverage, mutants and the own checks
