@@ -58,8 +58,9 @@ own-checks:
 # Every stage to GDS and the hand-off views, the whole sign-off, then the
 # project's own checks. SIGNOFF OPEN (misses on the pending list) exits 0.
 # The sign-off run's figures go to runs/signoff.csv.
-signoff: flow-finish flow-handoff
+signoff: flow-finish
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 -D flow=$(FLOW_DIR) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
