@@ -48,12 +48,14 @@ global_route -congestion_iterations 50
 detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted nets can break the antenna rule again. Diodes go in beside them
-# and the router follows, before the fill.
-if {[check_antennas -report_file $report_dir/eco.antenna.rpt] > 0} {
-    repair_antennas $diode_cell -iterations 8 -ratio_margin $antenna_margin
+# in rounds of one iteration at the route stage's margin, and the router
+# follows each. Run r10's single repair of eight iterations at a 50% margin
+# stopped with GRT-0232 (congestion) in its incremental global route.
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $routed_antenna_margin
     detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $report_dir/eco.antenna.rpt
 }
+check_antennas -report_file $report_dir/eco.antenna.rpt
 
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
