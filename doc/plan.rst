@@ -523,10 +523,12 @@ The tree is built in four parts.
   count of inverters on every path even.
 
 A clock gate drives leaves of its own, grouped within 200 um, and sits at
-the centre of them. It hangs from the inverter level two above the
-branches, so the gate (``sdlclkp_4``) takes the place of one inverter and
-one branch. Both of those positions have an even number of inverters above
-them. Inverters are used because a ``clkinv_16`` takes about 0.15 ns less
+the centre of them. A gate with one leaf hangs from the inverter level two
+above the branches, so the gate (``sdlclkp_4``) takes the place of one
+inverter and one branch. A gate with several leaves drives them through a
+``clkbuf_16`` beside it and hangs from the level four above the branches,
+since the gate and its buffer take about as long as four inverter stages.
+Both of those positions have an even number of inverters above them. Inverters are used because a ``clkinv_16`` takes about 0.15 ns less
 than a ``clkbuf_16`` at the same load at ss_100C_1v60, and the tree has ten
 stages from the pin to a register.
 

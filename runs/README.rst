@@ -141,3 +141,23 @@ sign-off run recorded.
      - 0 (DRC and router); 0 antenna nets
      - 5.039
      - 20,146 and 3,732 diodes
+   * - r13_merged_flow
+     - b414a32
+     - clock tree and route (six threads); ECO stage tried
+     - +0.043 (tree stage); -0.980 after the ECO (extracted)
+     - -6.06 after the ECO
+     - +0.054 (tree stage)
+     - 0
+     - 0 router; 0 antenna nets
+     - 5.039
+     - as r14
+   * - r14_make_signoff
+     - b414a32 (flow), 4723614 (finish)
+     - ``make signoff`` in a clean clone, SIGNOFF OPEN; own checks fail on clock skew at ss and the clock-net report
+     - -0.545
+     - -2.09
+     - +0.092
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.039
+     - 22,148 and 4,350 diodes

@@ -88,6 +88,24 @@ The gates now take their clock earlier than before (bank 2's gate
 budget of the paths into the gates' enables by the same amount. Run 13's
 tree stage met setup on them.
 
-Run 13's route stage was started from this database at six threads. The
-whole flow and sign-off of this commit were run as ``make signoff`` in a
-clean clone (run 14).
+Run 13's route stage was run from this database at six threads and gave
+the same figures as run 14's at eight. The whole flow and sign-off of this
+commit were run as ``make signoff`` in a clean clone (run 14).
+
+ECO stage
+---------
+
+The ECO stage (``make flow-eco``, 5,352 s at six threads) was tried on run
+13's routed database, with its antenna repair in rounds like the route
+stage's. Its own extraction read setup -0.545 ns, TNS -1.97 ns at ss before
+the round, the same as sign-off's. The repair found 632 slew and 5
+capacitance violations on the extracted wires, and the rerouted block
+needed three antenna rounds (275, 11, 2 and 0 nets). Extracted again with
+the same rules, the result was worse::
+
+    eco_extracted slow: setup worst -0.980 ns, total -6.058 ns; hold worst 0.217 ns
+    max slew: macro_input10651/A 3.80 ns, wire13455/X 3.78 ns, ...
+
+Rerouting every net changes every wire that the repair judged, so the ECO
+stage stays out of the chain to GDS. A round has to keep the routes that
+it did not change.
