@@ -6,6 +6,18 @@ namespace eval tree {
     variable inverter sky130_fd_sc_hd__clkinv_16
     variable gate sky130_fd_sc_hd__sdlclkp_4
     variable count 0
+    variable wires placement
+}
+
+# Wire estimate for matching. On global routes, the nets that matching has
+# changed are routed again first.
+proc tree::estimate {} {
+    variable wires
+    if {$wires eq "global_routing"} {
+        global_route -end_incremental
+        global_route -start_incremental
+    }
+    estimate_parasitics -$wires
 }
 
 # Centre of a pin or an instance, in database units
@@ -331,7 +343,7 @@ proc tree::match {port cells tolerance} {
     if {[llength $leaves] < 2} {
         return
     }
-    estimate_parasitics -placement
+    estimate
     set target 0.0
     set arrivals {}
     foreach leaf $leaves {
@@ -345,7 +357,7 @@ proc tree::match {port cells tolerance} {
     set added {}
     foreach cell $cells {
         $delay swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
+        estimate
         dict set added $cell [expr {[latest $sample] - [dict get $arrivals $sample]}]
     }
     puts "clock: $port delay cells add [lmap {cell time} $added { format "%s %.3f" [string range $cell 17 end] $time }]"
@@ -375,7 +387,7 @@ proc tree::match {port cells tolerance} {
     # Late leaves step back toward the fastest cell
     set order [lsort -real -index 1 [lmap {cell time} $added { list $cell $time }]]
     for {set round 0} {$round < 4} {incr round} {
-        estimate_parasitics -placement
+        estimate
         set moved 0
         dict for {leaf cell} $delays {
             if {[latest $leaf] <= $target + $tolerance} {

@@ -218,7 +218,7 @@ proc flow::buffer_macro_inputs {buffer_cell reach} {
             insert_buffer -buffer_cell $buffer_cell \
                 -load_pins [sta::find_pin [$inst getName]/[$mterm getName]] \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name macro_input -net_name macro_input
+                -buffer_name macro_input -net_name macro_input_net
             foreach pin [[$iterm getNet] getITerms] {
                 if {[$pin isOutputSignal]} {
                     lappend buffers [$pin getInst]

@@ -17,24 +17,41 @@ foreach port $clock_ports {
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 
-# Early leaves are slowed toward the latest register of their tree
-set ::clock_tree_built 1
-flow::constrain
-foreach port $clock_ports {
-    tree::match $port $clock_delay_cells $clock_match_tolerance
-}
-
 # Trunk nets: every clock net from the root to the last buffer level, that
 # is each one whose loads are all tree cells
 set rule [grade::trunk_rule]
-set trunks 0
-foreach net [flow::clock_nets] {
-    if {![flow::is_leaf_net $net]} {
-        assign_ndr -ndr $rule -net [$net getName]
-        incr trunks
+proc assign_trunk_rule {rule} {
+    set trunks 0
+    foreach net [flow::clock_nets] {
+        if {![flow::is_leaf_net $net]} {
+            assign_ndr -ndr $rule -net [$net getName]
+            incr trunks
+        }
     }
+    return $trunks
 }
-puts "clock: $trunks trunk nets take $rule"
+assign_trunk_rule $rule
+
+# Early leaves are slowed toward the latest register of their tree. The
+# arrivals are judged on global routes, because run r14's routed tree came
+# out 0.42 ns earlier to 0.48 ns later than its placement estimate, where
+# the wires to the south strip went round the SRAM row.
+set ::clock_tree_built 1
+flow::constrain
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
+global_route -start_incremental
+set tree::wires global_routing
+foreach port $clock_ports {
+    tree::match $port $clock_delay_cells $clock_match_tolerance
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_skew > $report_dir/4_cts.routed_skew.txt
+report_clock_latency > $report_dir/4_cts.routed_latency.txt
+puts "clock: [assign_trunk_rule $rule] trunk nets take $rule"
 
 # Port budgets now count from the placed tree's mean arrival.
 flow::constrain

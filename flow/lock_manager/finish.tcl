@@ -10,20 +10,15 @@ flow::open_stage 5_route
 gate::macros
 gate::supplies [list $power_net $ground_net]
 
-# Nets and instances share one name space in the netlist. The SRAM input
-# buffers of the global stage gave each new net its buffer's name
-# (macro_input10299 both), which stopped the sign-off's netlist reader and
-# left those nets without parasitics in run r14, so such a net takes a
-# suffix.
-set renamed 0
+# Nets and instances share one name space in sign-off's netlist reader,
+# which stopped on run r14's SRAM input buffers (macro_input10299 both).
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
+set clashes [lmap net [$block getNets] {
+    expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}
+}]
+if {[llength $clashes]} {
+    error "finish: [llength $clashes] nets named like instances, first [lindex $clashes 0]"
 }
-puts "finish: $renamed nets renamed apart from instances"
 
 # The database, DEF and netlist are written ahead of extraction, which drops
 # the router's minimum-area patches.

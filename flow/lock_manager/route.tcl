@@ -34,15 +34,23 @@ global_route -congestion_iterations 50 -verbose
 # Diodes where a net's metal exceeds the antenna ratio
 repair_antennas $diode_cell -iterations 8 -ratio_margin $antenna_margin
 
-# The last electrical repair sees the diodes. In run r09 the diodes went in
-# after it, and 289 pins ended over the 1.0 ns slew limit at the slow
-# corner. The global routes are being edited here, so the repair works on
-# a placement estimate of the wires, and the routes follow its changes.
-global_route -start_incremental
-estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-detailed_placement
-global_route -end_incremental -congestion_iterations 50
+# The last electrical repair sees the diodes and the global routes. In run
+# r09 the diodes went in after it, and in run r14 it judged the wires from
+# placement, so 33 pins at ss ended over the 1.0 ns limit on nets that went
+# 3 mm round the SRAM row for 0.5 mm of distance. Rounds go on while the
+# global routes show a miss, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "route: electrical repair round $round, $misses slew and capacitance misses"
+    if {$misses == 0} {
+        break
+    }
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_iterations 50
+}
 global_connect
 check_placement -verbose
 
