@@ -2,13 +2,12 @@ Stripe lock manager specification
 =================================
 
 The lock manager serializes parity updates in the array controller. Before a
-write updates parity, it acquires a lock on every stripe that it covers, one
-to four consecutive stripes, and a grant goes back to the requester when all
-of them are held. A release unlocks the stripes and hands each one to its
-oldest waiter, if it has one. The block is one flat level, ``lock_manager``,
-closed on sky130hd at 80 MHz with ten SRAM macros. The ports, registers and the
-outcome of every collision are given in the interface specification. This
-document describes how the block works inside, and derives its sizes.
+write updates parity, it acquires a lock on the one to four consecutive
+stripes that it covers, and the requester gets a grant when all of them are
+held. A release unlocks the stripes and hands each one to its oldest waiter,
+if it has one. The block is one flat level, ``lock_manager``, closed on
+sky130hd at 80 MHz with ten SRAM macros. The ports, the registers and the
+outcome of each collision are given in the interface specification.
 
 Clocks, modes and resets
 ------------------------
@@ -33,10 +32,9 @@ Clocks, modes and resets
      - 50 ps, 600 ps
 
 The two modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
-25 MHz and ``scan_en`` and ``scan_mode`` are held at 1. Each domain has its own
-active-low reset, asserted asynchronously and released by a two-stage reset
-synchronizer in its own domain. In scan mode the synchronizers are bypassed
-so that the tester controls reset.
+25 MHz and ``scan_en`` and ``scan_mode`` are held at 1. Each domain has a
+separate active-low reset, which is asserted asynchronously and released by a
+two-stage synchronizer clocked in that domain.
 
 Lock protocol
 -------------
@@ -47,9 +45,9 @@ Stripes and banks
 A stripe ``s`` belongs to bank ``s[1:0]``, so a range of up to four
 consecutive stripes touches each bank at most once. Inside a bank, the set
 index is ``s[9:2] ^ s[17:10]`` and the stored tag is ``s[21:10]``. A hit on
-(bank, set, tag) recovers the stripe exactly. Each bank is a two-way set of
-256 sets, one 256x32 macro per way, and a stripe is locked while its bank
-holds a valid entry for it.
+(bank, set, tag) therefore identifies a single stripe. Each bank is a two-way
+set of 256 sets, one 256x32 macro per way, and a stripe is locked while its
+bank holds a valid entry for it.
 
 .. list-table:: Lookup entry (32 bits)
    :header-rows: 1
@@ -78,10 +76,10 @@ Waiters
 
 A request that has to wait gets a waiter slot, one of 512, and keeps it until
 it is granted. The context macro holds the request (tag, first stripe, count)
-at the slot's address, and the link macro holds the slot's next pointer. The
-chain of a locked stripe runs from ``head`` to ``tail`` through the link
-words, first in, first out. At most 256 tags are outstanding, so at most 256
-slots are ever in use and a slot can always be found.
+at the address of the slot, and the link macro holds the next pointer of the
+slot. The chain of a locked stripe runs from ``head`` to ``tail`` through the
+link words, first in, first out. Because at most 256 tags are outstanding, no
+more than 256 slots are in use at once and a free slot can always be found.
 
 .. list-table:: Waiter words
    :header-rows: 1
@@ -114,48 +112,48 @@ are left alone. There are two kinds of obstacle:
 - A full set, where both ways hold other stripes. The request locks nothing,
   and waits in the retry list of that bank.
 
-With no obstacle every stripe is locked and the grant is sent. Because a
+With no obstacle, all stripes are locked and the grant is sent. Because a
 request only waits for a stripe above all the stripes it holds, no cycle of
-waiters can form among chain waiters. A cycle through the wrap from 0x3FFFFF to
-0 would need waiters spread around all 2^22 stripes, at most three apart, and
-256 requesters cannot do that.
+waiters can form among chain waiters. A cycle through the wrap from 0x3FFFFF
+to 0 would need waiters spread around all 2^22 stripes, at most three apart,
+and 256 requesters cannot do that.
 
 Release and hand-over
 ~~~~~~~~~~~~~~~~~~~~~
 
 A release walks its stripes. A stripe with no waiters is freed (its entry is
-cleared). A stripe with waiters passes to its oldest waiter: the entry stays
-valid, so no newcomer can take the stripe, and the waiter is woken. When the
-woken waiter was the only one, ``has_waiters`` is cleared at once. Otherwise
-``head`` still names the woken waiter until a head update, described under
-Pipeline, sets it to the next waiter. A released stripe that is not locked is
-dropped and counted.
+cleared). A stripe with waiters passes to its oldest waiter, which is woken.
+The entry stays valid, and no newcomer can take the stripe in between. When
+the woken waiter was the only one, ``has_waiters`` is cleared at once.
+Otherwise ``head`` still names the woken waiter until a head update, described
+under Pipeline, sets it to the next waiter. A released stripe that is not
+locked is dropped and counted.
 
-A woken waiter becomes a replay. It holds every stripe of its range up to and
-including the handed-over one, and it probes the rest in the same way as an
-acquire. A waiter woken on its last stripe is granted without probing.
+A woken waiter becomes a replay. It holds all stripes of its range up to and
+including the handed-over one, and probes the rest as an acquire does. A
+waiter woken on its last stripe is granted without probing.
 
 Full sets
 ~~~~~~~~~
 
-A request that meets a full set holds nothing while it waits for room. A
-fresh acquire locks none of its stripes. A replay gives back every stripe it
-holds, handing each one on exactly as a release would. Without this rule a
-request that holds stripes while it waits for a set can close a cycle of
-waiters (design review, finding 7).
+A request that meets a full set holds nothing while it waits for room. A fresh
+acquire locks none of its stripes. A replay gives back all the stripes it
+holds and hands each one on as a release would. Without this rule, a request
+that holds stripes while it waits for a set can close a cycle of waiters
+(design review, finding 7).
 
-Each bank has a retry list, kept in the waiter macros, so that it has room for
-every outstanding request. When an entry of a bank is freed, the retries that
-were in that bank's list at that moment are woken, oldest first, and start
-again from their first stripe. A retry that meets a full set again goes back
-to the end of the list.
+Each bank has a retry list. The lists are kept in the waiter macros, which
+have room for all outstanding requests. When an entry of a bank is freed, the
+retries that were in the list of that bank at that moment are woken, oldest
+first, and start again from their first stripe. A retry that meets a full set
+again goes back to the end of the list.
 
-A retry can lose the freed way to a newer acquire every time. To bound this, a
-counter measures how long requests have been waiting for room without the
-number of such requests falling to zero. After 1024 cycles ``acq_ready`` is
-held low until every such request has either been granted or joined a chain.
+A retry can lose the freed way to a newer acquire again and again. To bound
+this, a counter measures how long requests have been waiting for room without
+the number of such requests falling to zero. After 1024 cycles ``acq_ready``
+is held low until each such request has either been granted or joined a chain.
 Holders keep releasing, chains drain without newcomers, entries are freed, and
-every retry completes.
+the retries complete.
 
 Pipeline
 --------
@@ -200,20 +198,20 @@ cycles, from the cycle of its transfer (cycle 0) to the first cycle with
      - grant
      - ``gnt_valid`` high from the grant queue's output register
 
-The pipeline never stalls after issue. An operation that cannot issue waits
+The pipeline does not stall after issue. An operation that cannot issue waits
 in its queue, and the stages behind it carry a bubble.
 
-The release queue keeps its head word in a register of its own, so the issue
+The release queue keeps its head word in a separate register, and the issue
 stage reads the oldest release straight from flops. Only the late pop chooses
 the next head, between the word behind it and the word arriving at the port.
-Reading the head through the queue's read multiplexer cost the issue stage
-about 3 ns at the slow corner (run r06).
+Reading the head through the read multiplexer of the queue cost the issue
+stage about 3 ns at the slow corner (run r06).
 
 Events for the counters pass two registers, one beside the decide logic and
-one on the way to the register block, so a counter moves three cycles after
-the point at which the interface specification takes the count. A counter
-read takes its snapshot through a handshake many cycles long, so the delay
-is not visible at the ports.
+one on the way to the register block. A counter therefore moves three cycles
+after the point at which the interface specification takes the count. The
+delay is not visible at the ports, because a counter read takes its snapshot
+through a handshake that lasts many cycles.
 
 Issue arbitration
 ~~~~~~~~~~~~~~~~~
@@ -248,24 +246,24 @@ Hazard window
 
 Entry writes reach a macro at the end of cycle 6. A read issued up to four
 cycles later is captured on or before that edge and misses the write (a read
-on the same edge as a write is undefined). The window keeps each operation's
-new entry words for both ways of every set it touched, and each bank takes
-the words of the newest older operation on the same set in place of the macro
-data, so every collision on a stripe or a set is resolved by forwarding and
-nothing stalls on a pending update. Read data captured on the edge of a
-write is never used, because forwarding covers that distance.
+on the same edge as a write is undefined). The window keeps the new entry
+words of each operation for both ways of each set that it touched. Each bank
+takes the words of the newest older operation on the same set in place of the
+macro data. Collisions on a stripe or a set are thus resolved by forwarding,
+and nothing stalls on a pending update. Read data captured on the edge of a
+write is not used, because forwarding covers that distance.
 
 The choice is split over two stages to keep decide short. In the compare
 stage, the operations that decided two to four cycles earlier are searched,
-the newest match (or the macro data) is chosen, and its tags are compared.
-The operation one cycle ahead is still deciding then, so only a set match
-with it is noted, and its words and tag compare are taken in the decide stage
-itself. An operation is therefore needed from issue (cycle 2) until cycle 8,
-when the last younger operation whose read missed its write has compared.
-With one operation per cycle the window holds ``WINDOW_DEPTH`` = 7
-operations. This is the least that sustains one operation per cycle here.
-The architecture plan counted 8 because it forwarded everything at decide,
-one stage later. The statement of work accepts a depth from 6 to 12.
+the newest match (or the macro data) is chosen, and its tags are compared. The
+operation one cycle ahead is still deciding then, so only a set match with it
+is noted, and its words and tag compare are taken in the decide stage itself.
+An operation is therefore needed from issue (cycle 2) until cycle 8, when the
+last younger operation whose read missed its write has compared. With one
+operation per cycle the window holds ``WINDOW_DEPTH`` = 7 operations, the
+smallest depth that sustains one operation per cycle. The architecture plan
+counted 8 because it forwarded everything at decide, one stage later. A depth
+from 6 to 12 is allowed.
 
 For example, take an acquire A of stripe 0x100 issued in cycle 1 and an
 acquire B of the same stripe issued in cycle 3. B reads the macro at the end
@@ -277,18 +275,18 @@ Wake queue and head update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A release, or a replay handing back stripes, puts one wake per woken stripe
-into the wake queue of that stripe's bank (6 places per bank, flops). The wake
-unit drains one wake at a time, taking the banks in turn. If the woken waiter was not the last in its chain, the unit reads its
-link word to find the next waiter, and issues a head update through the
-pipeline. The head update reads the entry again, writes the new head with the
-newest tail from the window, and appends the woken slot to the replay list.
-If the woken waiter was the last, the head update only appends it to the
-replay list.
+into the wake queue of the bank of that stripe (6 places per bank, flops). The
+wake unit drains one wake at a time, taking the banks in turn. If the woken
+waiter was not the last in its chain, the unit reads its link word to find the
+next waiter, and issues a head update through the pipeline. The head update
+reads the entry again, writes the new head with the newest tail from the
+window, and appends the woken slot to the replay list. If the woken waiter was
+the last, the head update only appends it to the replay list.
 
-The next pointer is safe to read because the woken waiter is not the tail, so
-no later append writes its link word. The head update issues before the
-woken waiter's replay can issue, so no later release of the stripe can see a
-stale head.
+The next pointer is safe to read because the woken waiter is not the tail, and
+no later append writes its link word. Because the head update issues before
+the replay of the woken waiter can issue, no later release of the stripe can
+see a stale head.
 
 Replay and retry lists
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -297,39 +295,39 @@ Woken waiters wait in the replay list, and requests that met a full set wait
 in the retry list of that bank. Both are linked through the link macro, with
 head and tail registers, and hold the slot numbers of their requests. The
 replay fetcher takes the head of the replay list, or of a woken retry list
-when the replay list is empty, reads its context and link words, and puts
-the request into the replay buffer (2 entries), from which it issues. A list
-is not popped in the cycle of an append to it, whose link write reaches the
-macro on the same edge as the pop's read. The retries woken by a freed entry
-are those in the list when the freeing operation reaches the write stage. A
-retry appended on that same edge waits for the next free, which only delays
-it.
+when the replay list is empty, reads its context and link words, and puts the
+request into the replay buffer (2 entries), from which it issues. A list is
+not popped in the cycle of an append to it, because the link write of the
+append reaches the macro on the same edge as the read of the pop. The retries
+woken by a freed entry are those in the list when the freeing operation
+reaches the write stage. A retry appended on that same edge waits for the next
+free, which only delays it.
 
 Waiter slots
 ~~~~~~~~~~~~
 
 Free slots wait in the ready-slot buffer (8 entries, flops). An acquire takes
-the buffer's head slot at decide, only if it waits, and the slot leaves the
-buffer in the write stage. ``acq_ready`` counts every acquire in flight as if
-it would wait, so an acquire always finds a slot. The buffer is refilled from
-a counter until all 512 slots have been used once, then from slots returned
-by granted waiters, and otherwise from the free list, a first-in first-out
-list through the link macro that is read while the link read port is idle.
-A slot is returned when its request is granted.
+the head slot of the buffer at decide, only if it waits, and the slot leaves
+the buffer in the write stage. An acquire always finds a slot, because
+``acq_ready`` counts each acquire in flight as if it would wait. The buffer is
+refilled from a counter until all 512 slots have been used once, then from
+slots returned by granted waiters, and otherwise from the free list, a
+first-in first-out list through the link macro that is read while the link
+read port is idle. A slot is returned when its request is granted.
 
-Every update of the lists, the slot buffer, the counters and the waiter
-macros is made in the write stage (cycle 6) from registered decide results,
-so the decide stage ends at the entry words and the list pointers are moved
-one operation per cycle.
+All updates of the lists, the slot buffer, the counters and the waiter macros
+are made in the write stage (cycle 6) from registered decide results. The
+decide stage thus ends at the entry words, and the list pointers move one
+operation per cycle.
 
 Grant queue
 ~~~~~~~~~~~
 
-Grants leave in decide order through an 8-entry queue at the east edge whose
-output register drives ``gnt_valid`` and ``gnt_tag``. An acquire holds its
-place from issue (cycle 1) until its grant transfers (cycle 7), so six
-acquires in flight and the one issuing need seven places, and 8 keeps one
-spare for a replay.
+Grants leave in decide order through an 8-entry queue at the east edge, and
+the output register of the queue drives ``gnt_valid`` and ``gnt_tag``. An
+acquire holds its place from issue (cycle 1) until its grant transfers (cycle
+7). Six acquires in flight and the one issuing need seven places, and the
+eighth is a spare for a replay.
 
 Memories
 --------
@@ -350,18 +348,18 @@ Memories
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - next pointers of chains, lists and the free list
 
-In every macro port 1 reads and port 0 writes. After ``lk_rst_n`` is released
-the lookup macros are cleared, one set per cycle in every bank (256 cycles),
+In all macros port 1 reads and port 0 writes. After ``lk_rst_n`` is released
+the lookup macros are cleared, one set per cycle in each bank (256 cycles),
 and the ready outputs stay low until the clear is done. The waiter macros need
 no clear. The SRAM models are typical-only and give read data after the
-falling edge, so every figure that rests on them is an estimate.
+falling edge. Any figure that rests on them is an estimate.
 
 Sizes and margins
 -----------------
 
 The queue depths follow from the pipeline. A reservation is taken in the issue
-cycle and given back when the operation decides four cycles later, so at one
-operation per cycle four reservations are always in flight.
+cycle and given back when the operation decides four cycles later. At one
+operation per cycle, four reservations are always in flight.
 
 .. list-table::
    :header-rows: 1
@@ -397,22 +395,21 @@ operation per cycle four reservations are always in flight.
      - long against the few hundred cycles that a busy chain needs to drain,
        short against a requester's time-out
 
-The window depth is the least that sustains one operation per cycle. A
-deeper window would only add entries whose writes the macros already hold,
-so ``WINDOW_DEPTH`` stays at 7 and is not used to reach a cell count. A
-scratch stress run at depth 6 granted one stripe twice, as expected.
+A deeper window would only add entries whose writes the macros already hold.
+``WINDOW_DEPTH`` therefore stays at 7 and is not raised to reach a cell count.
+A scratch stress run at depth 6 granted one stripe twice, as expected.
 
 Run 3 synthesized 15,112 cells with 4,354 flops, and placement with scan and
-repair gave 17,697 cells (taps aside), about half of the 36,000 that the
-statement of work expects. The difference is in the
-window. The plan's window compared every entry with every incoming request,
-whereas here each bank keeps the newest update of its set in the compare
-stage, and the window holds only 3 decided entries of 293 bits. We keep the
-design at the size its function needs rather than grow the window.
+repair gave 17,697 cells (taps aside), about half of the 36,000 cells targeted
+for the block. The difference is in the window. The window of the architecture
+plan compared each entry with each incoming request, whereas here each bank
+keeps the newest update of its set in the compare stage, and the window holds
+only 3 decided entries of 293 bits. We keep the design at the size that its
+function needs rather than grow the window.
 
 With acquires and releases offered together, the issue slots go to two
-acquires and then two releases. Every cycle issues one operation, so the
-block accepts one request per cycle, which the workload run of the testbench
+acquires and then two releases. Since one operation issues in each cycle, the
+block accepts one request per cycle, as the ``workload`` run of the testbench
 measures.
 
 Floorplan
@@ -445,22 +442,22 @@ synthesis.
     +-------------------------------------------------------------------+
     south edge: AHB-Lite, hclk, hresetn, scan
 
-The two macro rows face their read ports (the LEF's north edge, port 1)
-toward the centre spine, so the north row is mirrored (MX) and the south row
-is upright (R0). The end columns are flush with the core's west and east
-edges, so that no short row beside a macro is left without taps. The macros
+The two macro rows turn their read ports (port 1, on the north edge in the
+LEF) toward the centre spine. The north row is therefore mirrored (MX), and
+the south row is upright (R0). The end columns are flush with the west and
+east core edges to avoid short rows without taps beside a macro. The macros
 are 60 um apart, with a 10 um halo. Ports are placed by side: acquire,
 release, ``lk_clk`` and ``lk_rst_n`` on the west edge, grant on the east edge,
 and AHB-Lite, ``hclk``, ``hresetn`` and scan on the south edge. The floorplan
-script finds every object by instance, master or port name.
+script finds each object by instance, master or port name.
 
-The write-port logic itself sits in the spine, so most SRAM inputs are
-driven from the far side of their macro. Each SRAM input whose driver lies
-more than 50 um away gets a ``buf_6`` beside the pin at the global stage,
-and those on the outer edges are the write-port drivers of the outer
-strips. Without them the wire around the macro, up to 650 um of met4, ended
-on the SRAM pin's 0.06 um2 of gate, and on the longest of them no number of
-diodes met the antenna rule.
+The write-port logic itself is placed in the spine, and most SRAM inputs are
+therefore driven from the far side of their macro. Each SRAM input whose
+driver lies more than 50 um away gets a ``buf_6`` beside the pin at the global
+stage, and those on the outer edges are the write-port drivers of the outer
+strips. Without these buffers, the wire around the macro (up to 650 um of
+met4) ended on the 0.06 um2 gate of the SRAM pin, and on the longest wires no
+number of diodes met the antenna rule.
 
 Signals route on met1 to met4. The grid has met1 rails, met4 vertical
 straps and met5 horizontal straps. The met5 straps cross the macros and join
@@ -473,37 +470,37 @@ Clocks and timing budgets
 -------------------------
 
 The ``lk_clk`` budget at ss_100C_1v60 is 12.5 ns less 375 ps of uncertainty,
-with every cell delay derated 13.4% late (5% OCV and 8% aging) and the SRAMs,
+with all cell delays derated 13.4% late (5% OCV and 8% aging) and the SRAMs,
 which have only a typical view, derated 10% more. The tightest stage is
 decide, which runs from the one-cycle-old window entry through the tag
-compare, the first obstacle and the new entry words into the window. The
-issue stage only chooses among sources whose per-bank stripes were prepared
-at accept.
+compare, the first obstacle and the new entry words into the window. The issue
+stage only chooses among sources whose per-bank stripes were prepared at
+accept.
 
 SRAM read data arrives after the falling edge and is registered at the next
-rising edge beside the macro, so that path has half a period (6.25 ns) for
-the macro's output delay and a short wire. The write stage and the read
+rising edge beside the macro. That path has half a period (6.25 ns) for the
+output delay of the macro and a short wire. The write stage and the read
 address each have a full cycle to cross from the centre to the macros.
 
 The port budgets leave 7.5 ns for the acquire and release inputs to reach
-their registers at the centre, about 1.4 mm from the west edge. Every ready
-and valid output comes straight from a flop. The grant queue's output
-register sits by the east edge, with 6.25 ns for the grant port.
+their registers at the centre, about 1.4 mm from the west edge. All ready and
+valid outputs come straight from flops. The output register of the grant queue
+is placed by the east edge, with 6.25 ns for the grant port.
 
-The clock trunks, from the root to the last buffer level, run on met3 and
-met4 at double width and double spacing. The tree must keep skew within
-0.6 ns and insertion delay at most 3.5 ns over every sink, the macros' clock
-pins included.
+The clock trunks, from the root to the last buffer level, run on met3 and met4
+at double width and double spacing. The tree must keep skew within 0.6 ns and
+insertion delay at most 3.5 ns over all sinks, including the clock pins of the
+macros.
 
 Clock trees
 -----------
 
 The ``lk_clk`` pin is on the west edge at the height of the spine, and its
-registers fill the spine between the macro rows, 2.86 mm wide and about
-0.7 mm tall. The registers at the east end of the spine are 2.6 mm of wire
-from the pin at best, and a balanced tree gives every register the path of
-the farthest one. Every stage of that path is paid at the slow corner with
-the 13.4% late derate, which is where the 3.5 ns limit binds.
+registers fill the spine between the macro rows, 2.86 mm wide and about 0.7 mm
+tall. The registers at the east end of the spine are 2.6 mm of wire from the
+pin at best, and a balanced tree gives all registers the delay of the path to
+the farthest one. Each stage of that path carries the 13.4% late derate at the
+slow corner, which is where the 3.5 ns limit binds.
 
 The tree is built in four parts.
 
@@ -516,37 +513,39 @@ The tree is built in four parts.
 * Levels. A binary tree of ``clkinv_16`` joins the branches from the top
   down. Each split halves a group by count across its wider side, and each
   inverter sits at the centre of the branches below it. A branch that
-  sits a level higher than the rest gets an inverter of its own for the
-  level that it skips, so every branch sees the same number of stages.
+  sits a level higher than the rest gets an extra inverter for the level
+  that it skips, which keeps the number of stages equal on all branches.
 * Root. A cell beside the pin drives the top inverter at the centre of the
   spine, 1.4 mm away. It is an inverter or a buffer, whichever makes the
-  count of inverters on every path even.
+  count of inverters on each path even.
 
-A clock gate drives leaves of its own, grouped within 200 um, and sits at
-the centre of them. A gate with one leaf hangs from the inverter level two
-above the branches, so the gate (``sdlclkp_4``) takes the place of one
-inverter and one branch. A gate with several leaves drives them through a
-``clkbuf_16`` beside it and hangs from the level four above the branches,
-since the gate and its buffer take about as long as four inverter stages.
-Both of those positions have an even number of inverters above them. Inverters are used because a ``clkinv_16`` takes about 0.15 ns less
-than a ``clkbuf_16`` at the same load at ss_100C_1v60, and the tree has ten
-stages from the pin to a register.
+A clock gate drives a separate set of leaves, grouped within 200 um, and sits
+at their centre. A gate with one leaf hangs from the inverter level two above
+the branches, where the gate (``sdlclkp_4``) takes the place of one inverter
+and one branch. A gate with several leaves drives them through a ``clkbuf_16``
+beside it and hangs from the level four above the branches, because the gate
+and its buffer take about as long as four inverter stages. Both positions have
+an even number of inverters above them.
+
+We use inverters because a ``clkinv_16`` takes about 0.15 ns less than a
+``clkbuf_16`` at the same load at ss_100C_1v60, and the tree has ten stages
+from the pin to a register.
 
 After placement the script matches delays at the leaves. Leaves with few
 registers, or with a short path from the pin, arrive early. Each early leaf
-keeps its ``clkbuf_16`` and gets a delay cell in front of it, chosen from
-``clkbuf_1``, ``clkbuf_2`` and the clock delay buffers (``clkdlybuf4s*``)
-as the one whose added delay comes nearest to its lead on the latest
-register, passing it by at most 20 ps. The added delay of each cell is
-measured once, on the earliest leaf. A delay cell drives one buffer input
-beside it, so its delay hardly depends on where it stands, and the
-registers keep the leaf buffer's edge. Run r10 instead swapped the leaf
-buffer itself for a slower cell, and its registers' clock pins then rose
-in up to 193 ps at the typical corner, against the 150 ps limit.
+keeps its ``clkbuf_16`` and gets a delay cell in front of it. The cell is
+chosen from ``clkbuf_1``, ``clkbuf_2`` and the clock delay buffers
+(``clkdlybuf4s*``) as the one whose added delay comes nearest to the lead of
+the leaf on the latest register, exceeding it by at most 20 ps. The added
+delay of each cell is measured once, on the earliest leaf. A delay cell drives
+only the buffer input beside it. Its delay hardly depends on its position, and
+the registers keep the edge of the leaf buffer. Run r10 instead replaced the
+leaf buffer itself with a slower cell, and the clock pins of those registers
+then rose in up to 193 ps at the typical corner, against the 150 ps limit.
 
-The budget per stage at ss_100C_1v60, with the late derate, is as follows.
-The figures are the placement estimates of run r10 with the wires taken at
-met3's resistance and capacitance, which lay closer to the extracted trees
+The table gives the budget per stage at ss_100C_1v60 with the late derate. The
+figures are placement estimates from run r10, with the wires taken at the
+resistance and capacitance of met3, which were closer to the extracted trees
 of run r09 than a met4 estimate.
 
 .. list-table::
@@ -577,37 +576,39 @@ of run r09 than a met4 estimate.
      -
      - 3.5 at most
 
-Trunks, from the root to the branches, take the non-default rule of twice
-the width and spacing on met3 and met4. A trunk leaves those layers only at
-a pin of a tree cell, where the via stack down to the pin and a step aside
-to a free track at the doubled spacing may take up to 5 um of met1 or met2.
-Any other met1 or met2 on a trunk is an exception in the clock-net report. The tree builder of the flow tools
-stacked its own levels and reached every register only after 4.7 ns at the
-slow corner on this placement, so the flow uses its own builder.
+Trunks, from the root to the branches, take the non-default rule of twice the
+width and spacing on met3 and met4. A trunk leaves those layers only at a pin
+of a tree cell, where the via stack down to the pin and a step aside to a free
+track at the doubled spacing may take up to 5 um of met1 or met2. Any other
+met1 or met2 on a trunk is an exception in the clock-net report.
+
+On this placement the clock-tree builder of the flow tools stacked its own
+levels and reached the last register only after 4.7 ns at the slow corner. The
+flow therefore builds the trees with a script.
 
 Power
 -----
 
 Static IR drop must stay within 3% of 1.80 V (54 mV) on each rail, with each
-macro counted at 5 mW. The block is one flat level, so the whole 3% is its
-own. The ten macros take 50 mW, and the logic of about 17,000 cells at
-80 MHz adds an estimated 20 to 40 mW, fed from met5 pins on two edges.
+macro counted at 5 mW. Because the block is one flat level, the whole 3% is
+available to it. The ten macros take 50 mW, and the logic of about 17,000
+cells at 80 MHz adds an estimated 20 to 40 mW, fed from met5 pins on two
+edges.
 
 Test
 ----
 
 Every flop is a scan flop, and the clock gates are ``sdlclkp`` cells whose
 test enable is ``scan_en``. They gate the read-data registers of each bank,
-each event counter, the last-drop register, the counter snapshot and the
-AHB read data. The compare-stage registers are not gated: they load in
-almost every busy cycle, and one gate for 268 registers across the four
+each event counter, the last-drop register, the counter snapshot and the AHB
+read data. The compare-stage registers are not gated. They load in almost
+every busy cycle, and a single gate for their 268 registers across the four
 banks made the longest branch of the clock tree.
 
 There are eight chains, seven on ``lk_clk`` and one on ``hclk``, balanced
-within each domain and stitched by location after global placement. No
-chain ends on the first stage of a synchronizer. In ``shift`` mode
-``scan_mode`` bypasses both reset synchronizers, so that the tester drives
-the resets.
+within each domain and stitched by location after global placement. No chain
+ends on the first stage of a synchronizer. In ``shift`` mode ``scan_mode``
+bypasses both reset synchronizers so that the tester controls the resets.
 
 RTL freeze
 ----------
