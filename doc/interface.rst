@@ -2,10 +2,10 @@ Interface of the stripe lock manager
 ====================================
 
 The lock manager grants exclusive locks on ranges of one to four consecutive
-stripes. A requester sends an acquire, receives a grant with its tag when
-every stripe of the range is locked, does its parity update and then sends a
-release of the same range. This document gives what is seen at the ports and
-registers, which is what the testbench checks.
+stripes. A requester sends an acquire, receives a grant with its tag when all
+stripes of the range are locked, does its parity update and then sends a
+release of the same range. The testbench checks the behaviour given here at
+the ports and registers.
 
 Ports
 -----
@@ -86,8 +86,8 @@ to ``hclk`` (50 MHz). The two clocks are asynchronous to each other.
      - scan chain ends
 
 A transfer happens on a rising edge of ``lk_clk`` where valid and ready are
-both high. A valid source keeps its word stable until the transfer. Every
-ready and valid output of the block comes straight from a flip-flop.
+both high. A valid source keeps its word stable until the transfer. All ready
+and valid outputs of the block come straight from flip-flops.
 
 A range starting at stripe ``s`` with count ``c`` covers ``s``, ``s+1``, up to
 ``s+c``, modulo 2^22, so a range may wrap from 0x3FFFFF to 0.
@@ -96,39 +96,39 @@ Acquire, grant and release
 --------------------------
 
 An acquire locks its range. The block sends exactly one grant for each
-accepted acquire, with the acquire's tag, once every stripe of the range is
-locked for it. The requester then owns the range until it releases it. A
-release of a range unlocks each of its stripes. A stripe that other
-requesters wait for passes straight to the one that has waited longest, and
-no newcomer can take it in between.
+accepted acquire, with the tag of the acquire, once all stripes of the range
+are locked for it. The requester then owns the range until it releases it. A
+release of a range unlocks each of its stripes. A stripe that other requesters
+wait for passes straight to the one that has waited longest, and no newcomer
+can take it in between.
 
 These rules are the requester's side of the contract, and the block does not
 check them:
 
-- A tag has at most one acquire outstanding, from the acquire's transfer to
-  the release of its range.
+- A tag has at most one acquire outstanding, from the transfer of the
+  acquire to the release of its range.
 - Only the requester that was granted a range releases it, and it releases
-  exactly the range that it acquired, after the grant.
+  the same range that it acquired, after the grant.
 - The scheduler is reset together with ``lk_rst_n``, because a reset of the
-  lock domain forgets every lock. A release of a lock granted before the reset
+  lock domain forgets all locks. A release of a lock granted before the reset
   would unlock a stripe that another requester may hold by then.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An uncontended acquire is granted exactly 7 ``lk_clk`` cycles after its
-transfer: if the acquire transfers in cycle 0, ``gnt_valid`` is high with its
-tag in cycle 7. An acquire is uncontended when none of its stripes is held or
-waited for, no set that it needs is full, the grant queue is empty and
-``gnt_ready`` is high. Every accepted acquire enters the pipeline in the next
-cycle, so the latency is the same for every uncontended acquire, whatever
-else was accepted in the same cycle.
+An uncontended acquire is granted 7 ``lk_clk`` cycles after its transfer. If
+the acquire transfers in cycle 0, ``gnt_valid`` is high with its tag in cycle
+7. An acquire is uncontended when none of its stripes is held or waited for,
+no set that it needs is full, the grant queue is empty and ``gnt_ready`` is
+high. Each accepted acquire enters the pipeline in the next cycle, and the
+latency is therefore the same for all uncontended acquires, whatever else was
+accepted in the same cycle.
 
 The block accepts one acquire or release per cycle while no stripe collides.
 Acquires and releases share one issue slot. When both ports are busy, they
-take turns in pairs: ``acq_ready`` falls for one cycle after an acquire has
-issued while a release, a replay or an internal operation waited, and the
-freed slot goes to the waiting operation.
+take turns in pairs. After an acquire has issued while a release, a replay or
+an internal operation waited, ``acq_ready`` falls for one cycle, and the freed
+slot goes to the waiting operation.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -149,10 +149,10 @@ set, slot or port.
      - The order between the two ports is free. Either the acquire waits and
        the release hands the stripe over, or the release frees it first and
        the acquire locks it. In both cases the acquire is granted after the
-       release, and exactly once.
+       release, and only once.
    * - Several acquires wait for one stripe
      - They are granted the stripe in the order in which they issued (first
-       in, first out). Each release of the stripe wakes exactly one waiter.
+       in, first out). Each release of the stripe wakes one waiter.
    * - An acquire meets a held stripe in the middle of its range
      - It locks the stripes below the held one, waits for the held one, and
        probes the stripes above it only when it is woken. Stripes above are
@@ -172,8 +172,8 @@ set, slot or port.
      - ``acq_ready`` stays low until no request is waiting for room in a set.
        Chains then drain, entries are freed and every retry completes.
    * - Release of a stripe that is not locked
-     - That stripe is dropped: it changes nothing, ``DROPPED`` counts it, and
-       ``LAST_DROP`` records its stripe and the release's tag. The other
+     - That stripe is dropped. It changes nothing, ``DROPPED`` counts it, and
+       ``LAST_DROP`` records its stripe and the tag of the release. The other
        stripes of the same release are released as usual.
    * - ``gnt_ready`` low
      - Grants wait in the grant queue (8 entries) in the order in which they
@@ -183,8 +183,8 @@ set, slot or port.
      - ``acq_ready`` falls within 8 ``lk_clk`` cycles of the AHB write when
        ``STATUS.CTRL_BUSY`` reads 0 before the write, and within 20 cycles
        when an earlier control word is still crossing. Acquires
-       already accepted complete, and releases, wake-ups and grants go on, so
-       the block drains. Setting ``ENABLE`` again reopens the acquire port.
+       already accepted complete, and releases, wake-ups and grants go on
+       until the block drains. Setting ``ENABLE`` again reopens the acquire port.
    * - More than 512 waits since reset
      - Waiter slots are reused through the free list. Nothing is seen at the
        ports.
@@ -192,33 +192,33 @@ set, slot or port.
 Resets
 ~~~~~~
 
-Each domain has its own reset, which is asserted asynchronously and released
-through a two-stage synchronizer, so the logic leaves reset on the second
-rising clock edge after the reset input rises. No port accepts a transfer while
-the logic behind it is in reset or still clearing its tables.
+Each domain has a separate reset, which is asserted asynchronously and
+released through a two-stage synchronizer. The logic leaves reset on the
+second rising clock edge after the reset input rises. No port accepts a
+transfer while the logic behind it is in reset or still clearing its tables.
 
-A reset of the lock domain alone (``lk_rst_n`` low) forgets every lock, waiter
-and queued request, and zeroes the event counters. ``acq_ready``,
+A reset of the lock domain alone (``lk_rst_n`` low) forgets all locks, waiters
+and queued requests, and zeroes the event counters. ``acq_ready``,
 ``rel_ready`` and ``gnt_valid`` are low during the reset and while the lookup
 tables are cleared afterwards (256 cycles), and then ``acq_ready`` and
 ``rel_ready`` rise. Grants that were queued are lost. The register block keeps
 running. ``STATUS.LK_RESET`` reads 1 and counter registers read 0 until the
 lock domain is out of reset, and the control word is sent to the lock domain
 again when its reset ends. While ``hresetn`` is high, the lock side takes that
-word during the table clear, so a ``CTRL`` value written before the lock
-domain leaves reset is in force when the clear ends. The cycle in which the
-lock side takes the word, and the ``hclk`` cycles in which ``STATUS.LK_RESET``
-and ``STATUS.CTRL_BUSY`` fall afterwards, depend on the synchronizers and are
-not fixed.
+word during the table clear. A ``CTRL`` value written before the lock domain
+leaves reset is thus in force when the clear ends. The cycle in which the lock
+side takes the word, and the ``hclk`` cycles in which ``STATUS.LK_RESET`` and
+``STATUS.CTRL_BUSY`` fall afterwards, depend on the synchronizers and are not
+fixed.
 
 A reset of the register domain alone (``hresetn`` low) returns ``CTRL`` to its
 reset value, and the control word is sent to the lock domain again when the
-reset ends, so ``ENABLE`` returns to 1 on both sides. Lock traffic is not
+reset ends. ``ENABLE`` is then 1 on both sides. Lock traffic is not
 interrupted and the event counters keep their values. ``hclk`` must run for at
-least two cycles while ``hresetn`` is low. An AHB transfer whose address
-phase falls while the register logic is still in reset, such as one in the
-first cycle after ``hresetn`` rises, is held with ``hreadyout`` low and
-completes once the register logic is out of reset.
+least two cycles while ``hresetn`` is low. An AHB transfer whose address phase
+falls while the register logic is still in reset, such as one in the first
+cycle after ``hresetn`` rises, is held with ``hreadyout`` low and completes
+once the register logic is out of reset.
 
 AHB-Lite registers
 ------------------
@@ -226,11 +226,11 @@ AHB-Lite registers
 The register block is an AHB-Lite slave with 32-bit registers. A write of any
 size other than a word (``hsize`` not 2), and an access to an address that is
 not listed, gets the two-cycle ERROR response and changes nothing. Addresses
-are decoded in full, so 0x01 is not listed. A write to a read-only register
-is ignored with an OKAY response. ``CTRL``
-and ``STATUS`` answer with no wait state. A read of a counter takes a
-snapshot from the lock domain, which holds ``hreadyout`` low for a few cycles
-of both clocks.
+are decoded in full, and an unaligned address such as 0x01 is not listed. A
+write to a read-only register is ignored with an OKAY response. ``CTRL`` and
+``STATUS`` answer with no wait state. A read of a counter takes a snapshot
+from the lock domain, which holds ``hreadyout`` low for a few cycles of both
+clocks.
 
 .. list-table::
    :header-rows: 1
