@@ -184,7 +184,8 @@ set, slot or port.
        ``STATUS.CTRL_BUSY`` reads 0 before the write, and within 20 cycles
        when an earlier control word is still crossing. Acquires
        already accepted complete, and releases, wake-ups and grants go on
-       until the block drains. Setting ``ENABLE`` again reopens the acquire port.
+       until the block drains. Setting ``ENABLE`` again reopens the acquire
+       port.
    * - More than 512 waits since reset
      - Waiter slots are reused through the free list. Nothing is seen at the
        ports.
