@@ -1,11 +1,11 @@
 Verification
 ============
 
-The self-checking testbench (``tb/``) was written from the interface
-specification and this specification, against the transaction-level reference
+The self-checking testbench (``tb/``) was written from the specification and
+the interface specification, against the transaction-level reference
 model in ``model/lm_reference.sv``. It runs through ``signoff`` with
 Verilator, nine runs in about 50 s including the build. The Murphi models are
-described in their own document.
+described in Models of the lock protocol.
 
 Testbench runs
 --------------
@@ -47,17 +47,17 @@ Testbench runs
      - random contended traffic, ``gnt_ready`` low 30% of cycles, ``ENABLE``
        toggling
 
-Results at commit d0fa1f7: every run prints BENCH PASS,
-``requests_per_cycle`` is 1.0, and every uncontended acquire that the runs
-measure is granted exactly 7 cycles after its transfer. A request on a full
-set under the starvation case was granted after 1073 to 1079 cycles.
+At commit d0fa1f7 all runs print BENCH PASS and ``requests_per_cycle`` is 1.0.
+Each uncontended acquire that the runs measure is granted 7 cycles after its
+transfer. A request on a full set under the starvation case was granted after
+1073 to 1079 cycles.
 
 Mutants
 -------
 
-The mutant check passes: of the 30 mutants drawn over all modules 26 are
-caught, and of the 20 in control logic 18. These survived, and each was read
-against the RTL:
+The mutant check passes. Of the 30 mutants drawn over all modules 26 are
+caught, and of the 20 in control logic 18. The survivors below were each read
+against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +88,8 @@ The two that reach the ports were run in scratch cases, on the mutant and
 on the unmutated block.
 
 After a reset of the lock domain, ``lk_up`` stays low until the lock side has
-seen the register side's control request fall, so that it never answers a
-request raised before the reset. The mutant lets ``lk_up`` rise while that
+seen the control request of the register side fall, so that it does not answer
+a request raised before the reset. The mutant lets ``lk_up`` rise while that
 request is still high, and the lock side takes the word in flight before the
 register side sends it again. Both arrive during the table clear, where
 ``acq_ready`` is low anyway. The scratch case wrote ``CTRL`` (0x0, 0x3, or 0x0
@@ -97,10 +97,10 @@ followed by 0x1), pulsed ``lk_rst_n`` for 1 to 3 cycles at 19 offsets from the
 write, and then read ``STATUS`` in 30 back-to-back transfers, 171 trials in
 all. The bench reported no error on either design, and ``CTRL`` and the edge
 at which ``acq_ready`` rose (259, or never with ``ENABLE`` clear) matched in
-every trial. In 5 trials, all with a one-cycle pulse, ``LK_RESET`` read 1 in
-one transfer fewer on the mutant, and ``CTRL_BUSY`` fell one transfer
-sooner. The interface says that these cycles are not fixed (section
-Resets), so no check of an outcome that it fixes can catch the mutant.
+all trials. In 5 trials, all with a one-cycle pulse, ``LK_RESET`` read 1 in
+one transfer fewer on the mutant, and ``CTRL_BUSY`` fell one transfer sooner.
+The interface specification leaves these cycles open (section Resets), and no
+check of an outcome that it fixes can catch the mutant.
 
 The replay fetcher takes woken retry lists in turn, starting after the bank
 of the last retry that it fetched. The mutant also moves the turn back to
@@ -115,9 +115,9 @@ set full), and the reference model follows a third rule, the lowest woken
 bank first. A case with such retries must therefore run with the model's
 prediction off and accept either grant.
 
-These stand as known survivors. The mutant draw gave the same figures and
-the same six survivors after the last RTL changes (the release queue's head
-register, the event registers and the compare stage without its gate).
+These stand as known survivors. The mutant draw gave the same figures and the
+same six survivors after the last RTL changes (the head register of the
+release queue, the event registers and the compare stage without its gate).
 
 Coverage
 --------
@@ -146,80 +146,79 @@ refused all five::
 Layout checks
 -------------
 
-Three scripts check the routed block against the clock and derate targets
-that ``signoff`` does not measure. They read the finish stage's database and
-its extracted SPEF files and never build them, so a missing input fails the
+Three scripts check the routed block against the clock and derate targets that
+``signoff`` does not measure. They read the database and the extracted SPEF
+files of the finish stage and do not build them, so a missing input fails the
 check. ``make layout-checks`` runs all three, and ``make layout-selftest``
 runs each of them on a bad input.
 
-``make clock-nets`` writes the clock-net report that goes with the hand-off:
-every clock net above the leaf level, from each clock port through buffers,
-inverters and clock gates to the last buffer level, with its rule, its
-routed length on each layer and its narrowest width. A net is an exception
-when it lacks a non-default rule of twice the technology's width and spacing
-on met3 and met4, when a met3 or met4 wire is narrower than twice the layer
-width, or when its wiring leaves met3 and met4 other than to reach a pin.
-Each stretch off those layers must touch a pin and be at most 5 um long,
+``make clock-nets`` writes the clock-net report that goes with the hand-off.
+The report lists each clock net above the leaf level, from each clock port
+through buffers, inverters and clock gates to the last buffer level, with its
+rule, its routed length on each layer and its narrowest width. A net is an
+exception when it lacks a non-default rule of twice the technology width and
+spacing on met3 and met4, when a met3 or met4 wire is narrower than twice the
+layer width, or when its wiring leaves met3 and met4 other than to reach a
+pin. Each stretch off those layers must touch a pin and be at most 5 um long,
 enough to climb from a pin on li1 or met1 to a free track at the doubled
-spacing. A stretch touches a pin when one of its shapes lies over a pin of
-its net, since the router marks no pin in the wires it writes. Spacing is
-taken from the rule that the router applies and is not measured.
+spacing. A stretch touches a pin when one of its shapes lies over a pin of its
+net, because the router marks no pin in the wires it writes. Spacing is taken
+from the rule that the router applies and is not measured.
 
-``make clock-skew`` times each corner in a session of its own, with the
+``make clock-skew`` times each corner in a separate session, with the
 functional SDC read after the tree is marked as built, so that clocks are
-propagated. The sinks are every register clock pin and the ``clk0`` and
+propagated. The sinks are all register clock pins and the ``clk0`` and
 ``clk1`` pins of the ten SRAMs. Clock gates are not sinks, but the registers
-behind them are. The timer's sinks must match the clock pins in the netlist,
-and every clock net must have parasitics in the SPEF. Insertion delay is the
-late rise arrival, and skew is the spread of the late and of the early rise
-arrivals. The limits are 3.5 ns and 0.6 ns.
+behind them are. The sinks seen by the timer must match the clock pins in the
+netlist, and each clock net must have parasitics in the SPEF. Insertion delay
+is the late rise arrival, and skew is the spread of the late and of the early
+rise arrivals. The limits are 3.5 ns and 0.6 ns.
 
-``make derate-check`` times the arcs of the root buffers, the clock gates
-and every SRAM read port (26 on run r07) with the SDC's derates and again
-without them. At the
-slow corner the late ratio must be 1.05 x 1.08 = 1.134 on cells and
-1.10 x 1.08 = 1.188 on the macros. At the fast corner it must be 1.05 and
-1.10.
+``make derate-check`` times the arcs of the root buffers, the clock gates and
+all SRAM read ports (26 on run r07) with the derates of the SDC and again
+without them. At the slow corner the late ratio must be 1.05 x 1.08 = 1.134 on
+cells and 1.10 x 1.08 = 1.188 on the macros. At the fast corner it must be
+1.05 and 1.10.
 
 Each self-test passes only when its check fails on the planted fault. The
-clock-net check lists the net behind the ``lk_clk`` root cell once its rule
-is removed, and lists it again with a stretch away from any pin once the
-cell that it drives is moved 40 um, which leaves the old via stack behind. The skew check names a register whose clock pin was
-disconnected, and with the busiest ``lk_clk`` leaf buffer replaced by a delay
-cell it reports the delayed registers as the latest sinks. The derate check,
-given an SDC copy whose grade leaves out aging, finds 1.05 where 1.134 is
-due.
+clock-net check lists the net behind the ``lk_clk`` root cell once its rule is
+removed. It lists the net again, with a stretch away from any pin, once the
+cell that it drives is moved 40 um, which leaves the old via stack behind. The
+skew check names a register whose clock pin was disconnected. With the busiest
+``lk_clk`` leaf buffer replaced by a delay cell, it reports the delayed
+registers as the latest sinks. The derate check, given an SDC copy whose grade
+leaves out aging, finds 1.05 where 1.134 is due.
 
 Gate-level simulations
 ----------------------
 
 Two short simulations run on the final netlist that the finish stage writes
 (``final.v`` in the flow folder, or any netlist given as ``NETLIST=``). Both
-use Icarus with the kit's functional cell models, which give every flop a
-1 ns unit delay, and the kit's SRAM models. Icarus refuses the SRAM models as
-they ship, because they use their memory array before declaring it, so
-``tests/sim.mk`` makes run-time copies with the declaration moved up and the
-per-access messages turned off.
+use Icarus with the functional cell models of the kit, which give each flop a
+1 ns unit delay, and the SRAM models of the kit. Icarus refuses the SRAM
+models as they ship, because they use their memory array before declaring it.
+``tests/sim.mk`` therefore makes run-time copies with the declaration moved up
+and the per-access messages turned off.
 
 ``make scan-shift`` first traces the chains in the netlist. From each
-``scan_out[i]`` it follows the net back through buffers and inverters to a
-scan flop's ``Q``, then on from that flop's ``SCD``, until it reaches
-``scan_in[i]``. Pin directions and functions come from the kit's typical
-Liberty files. The trace fails when a chain ends anywhere else, loops or
+``scan_out[i]`` it follows the net back through buffers and inverters to the
+``Q`` of a scan flop, then on from the ``SCD`` of that flop, until it reaches
+``scan_in[i]``. Pin directions and functions come from the typical Liberty
+files of the kit. The trace fails when a chain ends anywhere else, loops or
 holds no flop, when a scan flop is on no chain, and when a net has two
-drivers. The testbench then holds ``scan_en`` and ``scan_mode`` at 1 with
-both resets released, drives ``lk_clk`` and ``hclk`` together at 25 MHz, and
-shifts a pseudo-random pattern of twice the longest chain plus 64 bits into
-all eight chains at once. Every bit that leaves ``scan_out[i]`` must equal
-the bit that entered ``scan_in[i]`` exactly one chain length earlier, and an
-X or Z counts as a mismatch.
+drivers. The testbench then holds ``scan_en`` and ``scan_mode`` at 1 with both
+resets released, drives ``lk_clk`` and ``hclk`` together at 25 MHz, and shifts
+a pseudo-random pattern of twice the longest chain plus 64 bits into all eight
+chains at once. Each bit that leaves ``scan_out[i]`` must equal the bit that
+entered ``scan_in[i]`` one chain length earlier, and an X or Z counts as a
+mismatch.
 
-``make four-state`` starts the netlist with every flop, clock-gate latch and
-SRAM word unknown. The clocks run at 80 and 50 MHz. ``lk_rst_n`` is held low
-for four ``lk_clk`` cycles and ``hresetn`` for four ``hclk`` cycles, and every
-input stays idle (valids low, ``gnt_ready`` high, ``hsel`` low, ``htrans``
+``make four-state`` starts the netlist with all flops, clock-gate latches and
+SRAM words unknown. The clocks run at 80 and 50 MHz. ``lk_rst_n`` is held low
+for four ``lk_clk`` cycles and ``hresetn`` for four ``hclk`` cycles, and all
+inputs stay idle (valids low, ``gnt_ready`` high, ``hsel`` low, ``htrans``
 IDLE, ``hready`` high, ``scan_en`` and ``scan_mode`` 0). From the second
-rising edge after each reset rises, the outputs are sampled at every falling
+rising edge after each reset rises, the outputs are sampled at each falling
 edge for 300 ``lk_clk`` cycles, which covers the 256-cycle table clear, and
 for the ``hclk`` cycles in the same time. The test fails if any bit of
 ``acq_ready``, ``rel_ready``, ``gnt_valid``, ``gnt_tag``, ``hreadyout``,
@@ -281,19 +280,19 @@ Results of the layout checks on run r07:
      - slow and fast
      - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
 
-On run r10 the scan shift and four-state runs, the derate check and the
-clock insertion and skew check passed at every corner: ``lk_clk`` arrived
-at 2.754 to 3.346 ns at ss (skew 0.591 ns), and ``hclk`` at 0.873 to
-1.068 ns. The clock-net report listed 160 exceptions on 80 trunk nets, all
-met1 and met2 stretches of 5 to 95 um, 8 of them away from any pin. Before
-the report took shapes over pins as their access it listed 660, nearly all
-via stacks at pins. Both clock-net self-tests passed on run r10's database.
+On run r10 the scan shift and four-state runs, the derate check and the clock
+insertion and skew check passed at all corners. ``lk_clk`` arrived at 2.754 to
+3.346 ns at ss (skew 0.591 ns), and ``hclk`` at 0.873 to 1.068 ns. The
+clock-net report listed 160 exceptions on 80 trunk nets, all met1 and met2
+stretches of 5 to 95 um, 8 of them away from any pin. Before the report took
+shapes over pins as their access it listed 660, nearly all via stacks at pins.
+Both clock-net self-tests passed on the database of run r10.
 
-On run r09 the scan shift and four-state runs and
-the derate check passed again with the same figures. The clock-net report
-listed 485 exceptions on 53 trunk nets, and ``lk_clk`` arrived at 3.144 to
-4.451 ns at ss (skew 1.307 ns) and 1.639 to 2.267 ns at tt (skew 0.628 ns),
-with the gated bank read-data registers latest; the fast corner passed.
+On run r09 the scan shift and four-state runs and the derate check passed
+again with the same figures. The clock-net report listed 485 exceptions on 53
+trunk nets, and ``lk_clk`` arrived at 3.144 to 4.451 ns at ss (skew 1.307 ns)
+and 1.639 to 2.267 ns at tt (skew 0.628 ns), with the gated bank read-data
+registers latest. The fast corner passed.
 
 Hand-off read-back
 ------------------
