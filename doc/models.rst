@@ -15,25 +15,26 @@ Message model
 -------------
 
 ``model/lock_protocol.m`` has four requesters and five stripes on two banks.
-Stripes 0, 2 and 4 share the one two-way set of bank 0, so that set can be
-full while stripes are being handed on. Stripes 1 and 3 are in bank 1. Every
-request is a pair of consecutive stripes (0-1, 1-2, 2-3 or 3-4), so each
-request touches both banks, and a woken waiter can hold a stripe of bank 1
-while it meets the full set in bank 0.
+Stripes 0, 2 and 4 share the one two-way set of bank 0, which can therefore be
+full while stripes are being handed on. Stripes 1 and 3 are in bank 1. Each
+request is a pair of consecutive stripes (0-1, 1-2, 2-3 or 3-4) and touches
+both banks. A woken waiter can thus hold a stripe of bank 1 while it meets the
+full set in bank 0.
 
-The model keeps the tables of the specification. Every stripe has a lookup
-entry (``valid``, ``has_waiters``, ``head``, ``tail``), every requester owns
-the waiter slot of its own number with its link word, and the replay list and
-the retry list of each bank are linked through those link words. A retry list
-also keeps the last request that was woken by a freed entry. The lock manager
-decides one acquire, release, replay or retry per step, in any order. A
-requester sends an acquire, takes its grant and sends its release, and it may
-send its next acquire while that release is still waiting to be decided.
+The model keeps the tables of the specification. Each stripe has a lookup
+entry (``valid``, ``has_waiters``, ``head``, ``tail``). Each requester owns
+the waiter slot with its number and the link word of that slot, and the replay
+list and the retry list of each bank are linked through those link words. A
+retry list also keeps the last request that was woken by a freed entry. The
+lock manager decides one acquire, release, replay or retry per step, in any
+order. A requester sends an acquire, takes its grant and sends its release,
+and it may send its next acquire while that release is still waiting to be
+decided.
 
-A message that the receiver does not expect stops the check: a grant to a
-requester that is not waiting, a release of a stripe that is not locked or
-not held by the sender, and a replay or retry of a request that is not in the
-right list.
+A message that the receiver does not expect stops the check. Such messages are
+a grant to a requester that is not waiting, a release of a stripe that is not
+locked or not held by the sender, and a replay or retry of a request that is
+not in the right list.
 
 .. list-table:: Properties of the message model
    :header-rows: 1
@@ -41,12 +42,12 @@ right list.
    * - Property
      - Check
    * - Ownership
-     - Every locked stripe is claimed by exactly one requester, counting the
-       stripes below each waiter's position, granted ranges and releases on
-       their way. A grant is sent only when every stripe of the range is
+     - Each locked stripe is claimed by exactly one requester, counting the
+       stripes below the position of each waiter, granted ranges and releases
+       on their way. A grant is sent only when every stripe of the range is
        locked for that requester.
    * - Data
-     - A set never holds more than two entries. Every waiting request is
+     - A set never holds more than two entries. Each waiting request is
        found exactly once, in the chain of the stripe it waits for or in the
        replay list or in one retry list, and every chain and list reaches its
        tail.
@@ -65,10 +66,10 @@ right list.
 Pipeline model
 --------------
 
-``model/lock_pipeline.m`` is the smallest size at which every request meets
+``model/lock_pipeline.m`` is the smallest size at which each request meets
 another one. There is one bank with one set of two ways, three stripes that
-all map to it, and three requesters that each lock one stripe at a time. The
-waiter slot of a requester has its own number. One step is one cycle, and in
+all map to it, and three requesters that each lock one stripe at a time. Each
+requester uses the waiter slot with its number. One step is one cycle, and in
 each cycle one operation may issue or a bubble enters.
 
 .. list-table:: Pipeline model, per cycle
@@ -99,24 +100,24 @@ list. The replay fetcher moves the head of the replay list, or of the woken
 part of the retry list, into the two-entry replay buffer in every cycle that
 has room.
 
-A reference copy of the set and of the link words takes each operation's
-effect at its decide, as the message model does. At every decide the
-forwarded words must equal the reference before and after the update, and
-the outcome (grant, chain, full set, free, hand-over) must be the same. Once
-no operation is before its write, the macro must equal the reference. Owners
-are checked as in the message model, every waiting request must be found
-exactly once (in a chain of the reference, a list, the replay buffer, the
-wake queue, the head update or an operation in flight), and from every state
-there must be a way to a state with no waiting request.
+A reference copy of the set and of the link words takes the effect of each
+operation at its decide, as the message model does. At each decide the
+forwarded words must equal the reference before and after the update, and the
+outcome (grant, chain, full set, free, hand-over) must be the same. Once no
+operation is before its write, the macro must equal the reference. Owners are
+checked as in the message model. Each waiting request must be found exactly
+once (in a chain of the reference, a list, the replay buffer, the wake queue,
+the head update or an operation in flight), and from each state there must be
+a way to a state with no waiting request.
 
 Results
 -------
 
 The figures are from one ``make model`` on two threads. A variant changes one
-constant of the model with ``sed`` and must fail with the message given, so
-each rule that it removes is shown to be needed. For a failing run the states
-are those explored until the error, which varies a little with the threads.
-The time includes the liveness proof, which takes about two thirds of the
+constant of the model with ``sed`` and must fail with the message given, which
+shows that the rule it removes is needed. For a failing run the states are
+those explored until the error, which varies a little with the threads. The
+time includes the liveness proof, which takes about two thirds of the
 ``pipeline`` run.
 
 .. list-table::
@@ -178,10 +179,10 @@ Counterexamples and testbench cases
 -----------------------------------
 
 Each failing variant gives a case for the testbench. Issue distances below
-count from the first operation's issue cycle. With no other traffic an
-acquire or a release issues in the cycle after its transfer, so the testbench
-sets the distance by the transfer cycles. The stripes are chosen so that
-0x1FFFD, 0x5FFFD and 0x20001 share bank 1, set 0x80.
+count from the issue cycle of the first operation. With no other traffic an
+acquire or a release issues in the cycle after its transfer, and the testbench
+therefore sets the distance by the transfer cycles. The stripes are chosen so
+that 0x1FFFD, 0x5FFFD and 0x20001 share bank 1, set 0x80.
 
 Head update with a stale next pointer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,10 +206,10 @@ Window shorter than cycle 9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In ``pipeline_window_8`` tag A acquires stripe S at distance 0 and tag B
-acquires S at distance 4. B's read is captured on the edge on which A's entry
-write lands, and A has left the window when B decides, so B has nothing
-defined to decide from. In RTL this read returns old or mixed data, and S is
-granted twice.
+acquires S at distance 4. The read of B is captured on the edge on which the
+entry write of A lands, and A has left the window when B decides. B then has
+nothing defined to decide from. In RTL this read returns old or mixed data,
+and S is granted twice.
 
 Testbench case: acquire one stripe from two tags at distances 1 to 5, and
 again with two different stripes of one set (0x1FFFD and 0x5FFFD) followed
@@ -236,40 +237,41 @@ Retry overtaken without end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In ``protocol_no_guard`` requester 1 (range 2-3) meets a full set and waits
-for room. Whenever the holder of stripe 0 releases, the retry is woken, but
-a new acquire of range 0-1 issues before the retry and takes the freed way. The trace repeats this until the retry has been turned away eight
-times. The guard closes the acquire port, so the retry gets the next freed way
-once the accepted acquires have drained.
+for room. Whenever the holder of stripe 0 releases, the retry is woken, but a
+new acquire of range 0-1 issues before the retry and takes the freed way. The
+trace repeats this until the retry has been turned away eight times. With the
+guard, the acquire port closes and the retry gets the next freed way once the
+accepted acquires have drained.
 
 Testbench case: tags 1 and 2 lock 0x1FFFD and 0x5FFFD, and tag 3 acquires
 0x20001 and meets the full set. Tags 1 and 4 then release and acquire 0x1FFFD
-in turn with no gap, so that every freed way is taken again at once. Within
+in turn with no gap, so that each freed way is taken again at once. Within
 1024 cycles plus the drain, ``acq_ready`` must fall and stay low, tag 3 must
 be granted, and the port must open again.
 
 What the models leave out
 -------------------------
 
-The message model decides each operation in one step, so it checks the rules
-of the protocol but no timing. It has no wrap from 0x3FFFFF to 0, no range of
-three or four stripes and no single stripe. A single-stripe range adds no case
-that a pair cannot show, and it multiplied the states by more than ten, which
-took the run past five minutes. The grant is taken and the release sent in one
-step of the requester, because the lock manager sees no difference between a
-held range and a grant on its way. Ingress queues, the grant queue, the
-ready-slot buffer and the free list are not modelled, and the guard is forced
-after two bounces instead of after 1024 cycles.
+The message model decides each operation in one step. It checks the rules of
+the protocol but not their timing. It has no wrap from 0x3FFFFF to 0, no range
+of three or four stripes and no single stripe. A single-stripe range adds no
+case that a pair cannot show, and it multiplied the states by more than ten,
+which took the run past five minutes. The grant is taken and the release sent
+in one step of the requester, because the lock manager sees no difference
+between a held range and a grant on its way. Ingress queues, the grant queue,
+the ready-slot buffer and the free list are not modelled, and the guard is
+forced after two bounces instead of after 1024 cycles.
 
-The pipeline model has one bank, so it has no hand-back (a woken waiter
+The pipeline model has one bank and therefore no hand-back (a woken waiter
 holds its only stripe and is granted without probing) and no guard. Releases
 issue as soon as the grant is decided, which is earlier than the ports allow,
 and a requester acquires again only after its release has decided. The
-arbitration is free, so it covers the order that the specification fixes but
-also orders that it never uses. The replay and retry lists are queues in
-registers that take their appends when the link write lands, as the
-specification states. Their link words are not modelled, and neither are
+arbitration is free. It covers the order that the specification fixes, and
+also orders that the specification does not use. The replay and retry lists
+are queues in registers that take their appends when the link write lands, as
+the specification states. Their link words are not modelled, and neither are
 the context macro, the ready-slot buffer, the grant queue, resource
-reservations at issue, the acquire port's turn-taking or resets.
+reservations at issue, the turn-taking of the acquire port or resets.
 
 Decisions
 ---------
@@ -282,18 +284,18 @@ They are the behaviour that the RTL must have.
 - The retries woken by a freed entry are those in the list when the freeing
   operation decides. A retry whose list append lands on the same edge is not
   woken by that free and waits for the next one. The pipeline model shows
-  that this delays the retry and never strands it, because every holder
+  that this delays the retry but does not strand it, because each holder
   releases in the end and its release frees or hands on.
 - A head update compares the newest tail with the woken slot only in the
   variant that failed. In the design, a release that wakes the only waiter
   clears ``has_waiters`` at once, and the head update then leaves the entry
   alone.
 - A read captured on the edge of a write is an error if the decide uses it.
-  Forwarding from stages 6 to 9 always covers it, so the RTL can leave that
+  Forwarding from stages 6 to 9 always covers it, and the RTL can leave that
   read data undefined. The model forwards everything at decide. The RTL makes
   the same choice in two steps, the older updates in the compare stage and
   the one-cycle-old update at decide, which is why its window ends at stage 8
   (specification, section Hazard window). The outcome is the same update.
-- A woken waiter's link word is read by the wake unit no earlier than the
-  cycle after the release decides. Its successor was appended by an older
-  operation, so that write has landed by then.
+- The wake unit reads the link word of a woken waiter no earlier than the
+  cycle after the release decides. The successor was appended by an older
+  operation, whose write has landed by then.
