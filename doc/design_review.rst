@@ -1,11 +1,12 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work, from the statement of
-work and the plan alone, by working concrete cases through it. A second
-reading of the plan found four more cases. Each row gives the failing case,
-its severity, what the design does about it, and the testbench run or flow
-run that covers it. Testbench runs are named by their ``+test=`` argument.
+Before design work started, the architecture plan was reviewed by working
+concrete cases through it, with only the statement of work and the plan to go
+on. A second reading of the plan found four more cases. The tables give each
+failing case with its severity, the fix or the reason for none, and the
+testbench run or flow run that covers it. Testbench runs are named by their
+``+test=`` argument.
 
 Findings on the plan
 --------------------
@@ -23,8 +24,8 @@ Findings on the plan
        grant came in cycle 8. A waiting replay did the same.
      - serious
      - An accepted acquire always issues in the next cycle. ``acq_ready`` is a
-       flop that is raised only when that slot and the acquire's resources are
-       certain, and it falls for one cycle after an acquire issued while
+       flop that is raised only when that slot and the resources of the acquire
+       are certain, and it falls for one cycle after an acquire issued while
        something else waited.
      - ``ordering`` (acquire and release together, acquires beside pending
        replays), with ``grant_latency_max`` of 7
@@ -42,7 +43,7 @@ Findings on the plan
        w1's next link, known two cycles later. An acquire that appends
        meanwhile is lost when a late whole-word write restores the old tail.
      - serious
-     - The head update is an operation of its own through the pipeline. It
+     - The head update is a separate operation through the pipeline. It
        reads the entry again and forwards the newest tail from the window.
        Every entry write goes through the write stage.
      - ``ordering`` (a release waking w1 with acquires of the stripe one, two
@@ -65,7 +66,7 @@ Findings on the plan
        Replays always won the arbiter, so the release that would free a way
        never issued.
      - serious
-     - A request that meets a full set waits in its bank's retry list and is
+     - A request that meets a full set waits in the retry list of its bank and is
        woken only when an entry of that bank is freed. Releases and replays
        take turns.
      - ``full_sets`` (five acquires against one full set, then a release)
@@ -77,7 +78,7 @@ Findings on the plan
        hands back every stripe it holds, as a release would.
      - message model; ``full_sets`` with those stripes
    * - 8. The lock domain is reset alone while tag T1 holds stripe 0x100.
-       After the clear T2 is granted 0x100, and T1's stale release passes it
+       After the clear T2 is granted 0x100, and the stale release of T1 passes it
        on while T2 holds it. A release under a wrong tag does the same.
      - serious
      - No hardware check, because the entry word has no holder field. The
@@ -141,8 +142,8 @@ Second reading
        releases that would empty it cannot issue.
      - serious
      - Retry lists are linked through the waiter macros, which have a slot for
-       every outstanding request, so a retry never waits for room. An
-       accepted acquire never stalls.
+       each outstanding request. A retry therefore never waits for room, and
+       an accepted acquire never stalls.
      - ``full_sets`` (20 tags on one full set with releases going on)
    * - 3. An AHB address phase in the first cycles after ``hresetn`` rises, or
        during a reset of ``hclk`` alone, is acknowledged and lost.
