@@ -4,11 +4,10 @@ Integrating the stripe lock manager
 The lock manager is one flat hard block, ``lock_manager``, closed on sky130hd
 at the long-life grade with ten SRAM macros inside. Its lock ports run on
 ``lk_clk`` at 80 MHz and face the scheduler on the west edge and the parity
-engine on the east edge. Its AHB-Lite register block runs on ``hclk`` at
-50 MHz and faces the fabric on the south edge. The behaviour at the ports is
-given in the interface specification and the inside of the block in the
-specification. This note gives what a chip needs to place, route, time and
-test the block.
+engine on the east edge. Its AHB-Lite register block runs on ``hclk`` at 50
+MHz and faces the fabric on the south edge. The behaviour at the ports is
+given in the interface specification, and the inside of the block in the
+specification.
 
 Every figure that comes from a run of the flow is collected in the two
 tables of section Figures of run r10, and the pin tables are generated from
@@ -19,9 +18,9 @@ Views
 -----
 
 ``make handoff`` writes the views into the ``handoff`` folder of the flow
-build, ``build/flow/lock_manager/handoff/`` by default. It reads the finish
-stage's database and parasitics and never runs the flow, so
-``make handoff FLOW_DIR=build/flow/r10n`` works on a copied run folder.
+build, ``build/flow/lock_manager/handoff/`` by default. It reads the database
+and parasitics of the finish stage and does not run the flow, so
+``make handoff FLOW_DIR=build/flow/r10n`` also works on a copied run folder.
 ``make signoff`` runs it after the finish stage.
 
 .. list-table::
@@ -49,54 +48,54 @@ stage's database and parasitics and never runs the flow, so
      - one line per view with the result of its read-back
 
 The corners are ``ss_100C_1v60`` (setup), ``tt_025C_1v80`` (power and
-clock-pin slew) and ``ff_n40C_1v95`` (hold). Each corner's model and each
-mode's constraints are written in an OpenROAD session of their own.
+clock-pin slew) and ``ff_n40C_1v95`` (hold). The model of each corner and the
+constraints of each mode are written in separate OpenROAD sessions.
 
-Before ``make handoff`` passes, it reads every view back with the tool an
+Before ``make handoff`` passes, it reads each view back with the tool an
 integrator would use, and any warning from that tool fails the view. The
-abstract is read with the kit's technology LEF in OpenROAD. Each model is
-read in OpenSTA. The netlist is linked in OpenSTA against the kit's cell and
-SRAM Liberty files, once for each mode and corner with that SDC and SPEF.
-The layout is opened in KLayout and must hold ``lock_manager`` as its only
-top cell. The views must also name the same signal pins, and the layout must
-have the abstract's outline. ``make handoff-selftest`` shows that the
-read-back fails on an SDC that names a missing port, a layout with a second
-top cell and a model with an unclosed group.
+abstract is read with the technology LEF of the kit in OpenROAD. Each model is
+read in OpenSTA. The netlist is linked in OpenSTA against the cell and SRAM
+Liberty files of the kit, once for each mode and corner with that SDC and
+SPEF. The layout is opened in KLayout and must hold ``lock_manager`` as its
+only top cell. The views must also name the same signal pins, and the layout
+must have the outline of the abstract. ``make handoff-selftest`` shows that
+the read-back fails on an SDC that names a missing port, a layout with a
+second top cell and a model with an unclosed group.
 
 Constraints
 ~~~~~~~~~~~
 
-The project's SDC files count every port delay from the mean clock arrival
-at the block's registers, through a reference pin that the sign-off's
-``sdc.tcl`` picks at each corner. The hand-off SDC has no such reference, so it can be
-read without the sign-off installation. Each port delay is converted to a
-number that counts from the clock port, by adding the reference pin's clock
-arrival at that corner (late for ``-max``, early for ``-min``) to an input
-delay and taking it off an output delay. This is why there is one SDC per
-mode and corner, and why the clocks must be propagated, as the SDC sets
-them. For example, at ss the west inputs' ``-max`` delay of 5.0 ns becomes
-5.0 ns plus the late clock arrival at the reference register.
+The SDC files of the project count each port delay from the mean clock arrival
+at the registers of the block, through a reference pin that ``sdc.tcl`` of the
+sign-off picks at each corner. The hand-off SDC has no such reference and can
+be read without the sign-off installation. Each port delay is converted to a
+number that counts from the clock port, by adding the clock arrival at the
+reference pin at that corner (late for ``-max``, early for ``-min``) to an
+input delay and taking it off an output delay. This is why there is one SDC
+per mode and corner, and why the clocks must be propagated, as the SDC sets
+them. For example, at ss the ``-max`` delay of 5.0 ns on the west inputs
+becomes 5.0 ns plus the late clock arrival at the reference register.
 
-We checked the conversion by timing. The read-back times the netlist with
-the hand-off SDC and SPEF in plain OpenSTA, and every port's worst setup and
-hold slack, for rising and falling data, must equal the slack that the
-project's SDC gives in the hand-off session within 1 ps (table Figures of
-run r10, other).
+We checked the conversion by timing. The read-back times the netlist with the
+hand-off SDC and SPEF in plain OpenSTA. The worst setup and hold slack of each
+port, for rising and falling data, must equal the slack that the project SDC
+gives in the hand-off session within 1 ps (table Figures of run r10, other).
 
 Timing models
 ~~~~~~~~~~~~~
 
-OpenROAD's ``write_timing_model`` leaves every derate out of the model it
-writes (the same model comes out with and without the grade's derates). So
-the stage writes the model plain, measures the same arcs in the same
-session with and without the derates, and puts the derated values in. Each
-plain value must first match the model's own within 1 ps. Setup and hold
-constraints, clock-to-output delays and the clock-tree paths all carry the
-derates in force at their corner, including aging at ss. A clock-to-output
-table is moved by the derated delay at the port's own load, and its load
-slope is scaled by the late cell derate. Each model is the library
-``lock_manager_CORNER`` with one cell, ``lock_manager``, whose supply ports
-are ``pg_pin`` groups, so a netlist without supply ports links to it.
+The ``write_timing_model`` command of OpenROAD leaves all derates out of the
+model it writes (the same model comes out with and without the derates of the
+grade). The stage therefore writes the model plain, measures the same arcs in
+the same session with and without the derates, and puts the derated values in.
+Each plain value must first match the value in the model within 1 ps. Setup
+and hold constraints, clock-to-output delays and the clock-tree paths all
+carry the derates in force at their corner, including aging at ss. A
+clock-to-output table is moved by the derated delay at the load of the port,
+and its load slope is scaled by the late cell derate. Each model is the
+library ``lock_manager_CORNER`` with one cell, ``lock_manager``, whose supply
+ports are ``pg_pin`` groups, so that a netlist without supply ports links to
+it.
 
 Three points matter when the models are used at chip level:
 
@@ -108,11 +107,11 @@ Three points matter when the models are used at chip level:
       set_timing_derate -cell_delay -late 1.0 [get_lib_cells lock_manager_ss_100C_1v60/lock_manager]
 
 - A model has one clock-to-output delay, the late one, which OpenSTA also
-  uses for hold. Hold at a receiver of the block's outputs must be checked
+  uses for hold. Hold at a receiver of the block outputs must be checked
   with the netlist and SPEF, or against the output hold slacks in table
   Figures of run r10 (timing).
 - Time the models with propagated clocks. With ideal clocks OpenSTA takes
-  the block's own clock-tree delay out of the model's arcs.
+  the clock-tree delay inside the block out of the arcs of the model.
 
 Placement and routing
 ---------------------
@@ -334,11 +333,11 @@ both edges.
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing may be routed over the block's shapes. The abstract obstructs li1
-to met5 over the whole width, from the south edge up to the top of the
-block's own shapes, so only a strip about 10 um high (the core margin) is
-free along the north edge. met5 is taken by the block's straps and is the
-top layer of the kit, so there is no layer left above the block.
+Nothing may be routed over the shapes of the block. The abstract obstructs li1
+to met5 over the whole width, from the south edge up to the top of the block
+shapes, which leaves only a strip about 10 um high (the core margin) free
+along the north edge. Because met5 is taken by the straps of the block and is
+the top layer of the kit, no layer is left above the block.
 
 Clocks
 ------
@@ -362,32 +361,32 @@ Clocks
      - 40 ns
      - 50 ps and 600 ps (1.2 ns in ``shift``)
 
-Each clock has its own tree inside the block, which the flow builds and
-balances itself (specification, section Clock trees). The insertion delay
-from each clock pin to the registers and SRAM clock pins, at each corner, is
-in table Figures of run r10 (timing). The chip's tree should bring each
-clock to the block's pin early by the block's insertion delay, so that the
-block's registers are clocked together with the neighbours' registers.
+Each clock has a separate tree inside the block, which the flow builds and
+balances itself (specification, section Clock trees). The insertion delay from
+each clock pin to the registers and SRAM clock pins, at each corner, is in
+table Figures of run r10 (timing). The clock tree of the chip should bring
+each clock to the block pin early by the insertion delay of the block, so that
+the registers of the block are clocked together with those of its neighbours.
 
-The port budgets count from the mean clock arrival at the block's
-registers, taken midway between the early and the late arrival of each
-register and then averaged over the clock's registers. Sign-off holds every
+The port budgets count from the mean clock arrival at the registers of the
+block, taken midway between the early and the late arrival of each register
+and then averaged over the registers of the clock. Sign-off holds each
 register on a port path within 0.5 ns of that mean for ``lk_clk`` and 0.6 ns
-for ``hclk``. So a neighbour whose own registers see the clock at the
-block's mean arrival sees the budgets below unchanged.
+for ``hclk``. A neighbour whose registers see the clock at the mean arrival of
+the block therefore sees the budgets below unchanged.
 
 Port budgets
 ------------
 
-Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output
-drives 10 fF, 20 fF on the grant ports. Each valid and ready output comes
-straight from a flop, and so do ``gnt_tag``, ``hrdata``, ``hreadyout`` and
-``hresp``. The table gives the functional mode, where an input delay is the
-time after the mean clock arrival at which the neighbour's data is valid at
-the pin, and an output delay is what the neighbour needs before the next
-edge. Each ``-min`` delay is 0. The neighbour keeps its data to the block
-stable up to the block's mean clock arrival, and may need the block's
-outputs stable up to that time but no later.
+Each input is driven by a ``sky130_fd_sc_hd__buf_4``, and each output drives
+10 fF (20 fF on the grant ports). Each valid and ready output comes straight
+from a flop, and so do ``gnt_tag``, ``hrdata``, ``hreadyout`` and ``hresp``.
+The table gives the functional mode. An input delay is the time after the mean
+clock arrival at which the data of the neighbour is valid at the pin, and an
+output delay is what the neighbour needs before the next edge. Each ``-min``
+delay is 0. The neighbour keeps its data to the block stable up to the mean
+clock arrival of the block, and may need the outputs of the block stable up to
+that time but no later.
 
 .. list-table::
    :header-rows: 1
@@ -438,15 +437,15 @@ nothing from the chip.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through a two-stage synchronizer in its own domain. The logic
-leaves reset on the second rising clock edge after the reset pin rises, so
-its clock must run at the release. The two resets may be applied in any
-order, together or alone, and a reset of one domain never needs the other.
-Two rules bind the chip. The scheduler must be reset together with
-``lk_rst_n``, because a lock reset forgets every lock (interface
-specification, section Acquire, grant and release). ``hclk`` must run for
-at least two cycles while ``hresetn`` is low.
+Each domain has a separate active-low reset, asserted asynchronously and
+released through a two-stage synchronizer in that domain. The logic leaves
+reset on the second rising clock edge after the reset pin rises, so its clock
+must run at the release. The two resets may be applied in any order, together
+or alone, and a reset of one domain does not need the other. The chip must
+follow two rules. The scheduler must be reset together with ``lk_rst_n``,
+because a lock reset forgets all locks (interface specification, section
+Acquire, grant and release). ``hclk`` must run for at least two cycles while
+``hresetn`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -530,17 +529,17 @@ Power
 -----
 
 The power figure is taken at tt from the switching activity of the
-testbench's ``workload`` run, sustained acquires and releases without
-collisions at one request per cycle, with ``lk_clk`` at 12.5 ns and
-``hclk`` at 20 ns. The activity comes from a simulation without cell delays,
-so glitch power is left out. The SRAMs' power comes from their typical Liberty view and is an
-estimate.
+``workload`` run of the testbench (sustained acquires and releases without
+collisions at one request per cycle), with ``lk_clk`` at 12.5 ns and ``hclk``
+at 20 ns. The activity comes from a simulation without cell delays, and glitch
+power is therefore left out. The power of the SRAMs comes from their typical
+Liberty view and is an estimate.
 
 The IR drop is static, with each rail fed from its 130 met5 pin shapes as
-ideal sources. The limit is 3% of 1.8 V (54 mV) per rail, and it holds for
-the sum of the chip's drop up to the block's pins and the block's own drop
-from there. So the chip's grid may drop at most 54 mV less the block's
-figure at the block's pins (table Figures of run r10, other).
+ideal sources. The limit of 3% of 1.8 V (54 mV) per rail holds for the sum of
+the drop in the chip up to the pins of the block and the drop inside the
+block. The chip grid may therefore drop at most 54 mV less the figure of the
+block at its pins (table Figures of run r10, other).
 
 Grade
 -----
@@ -566,38 +565,37 @@ the following.
    * - clock-path transition
      - at most 0.5 ns
 
-``grade::trunk_rule`` makes the non-default rule ``grade_clock_trunk`` for
-the clock trunks, twice the technology's width and spacing on met3 and
-met4, from the root to the last buffer level. Every value is checked against
-the kit as it is read. A transition limit above the kit's lowest
-``default_max_transition`` (1.5 ns), a negative derate and a trunk width or
-spacing under the technology's stop the flow with ``grade: ... is looser
-than the kit's ...``. ``make test-grade`` sets each of five values looser in
-turn and passes only when each is refused (Verification, section Project
-checks on bad inputs).
+``grade::trunk_rule`` makes the non-default rule ``grade_clock_trunk`` for the
+clock trunks, twice the technology width and spacing on met3 and met4, from
+the root to the last buffer level. Each value is checked against the kit as it
+is read. A transition limit above the lowest ``default_max_transition`` of the
+kit (1.5 ns), a negative derate, and a trunk width or spacing under that of
+the technology stop the flow with ``grade: ... is looser than the kit's ...``.
+``make test-grade`` sets each of five values looser in turn and passes only
+when each is refused (Verification, section Project checks on bad inputs).
 
-At chip level the grade applies in the same way. The chip's SDC sources
+At chip level the grade applies in the same way. The chip SDC sources
 ``flow/grade.tcl`` (``$PDK_ROOT`` must point at the kit) after its Liberty
-files are read and its clocks are created, sets ``grade::macro_pins`` to
-the SRAMs that the chip itself instantiates (an empty list if none, since
-each name must match a cell), and calls ``grade::timing``. It then takes
-the block's models out of the derates (section Timing models). In OpenROAD,
-``grade::trunk_rule`` returns the rule for the chip's own clock trunks,
-which ``assign_ndr`` puts on each trunk net.
+files are read and its clocks are created, sets ``grade::macro_pins`` to the
+SRAMs that the chip itself instantiates (an empty list if none, because each
+name must match a cell), and calls ``grade::timing``. It then takes the block
+models out of the derates (section Timing models). In OpenROAD,
+``grade::trunk_rule`` returns the rule for the clock trunks of the chip, which
+``assign_ndr`` puts on each trunk net.
 
 SRAM models
 -----------
 
-The kit's SRAMs (``sky130_sram_1kbyte_1rw1r_32x256_8`` and
+The SRAMs of the kit (``sky130_sram_1kbyte_1rw1r_32x256_8`` and
 ``sky130_sram_2kbyte_1rw1r_32x512_8``) come with a Liberty view at
-tt_025C_1v80 only, which serves every corner. The grade adds 10% each way
-on them, but every slack on a path that starts or ends at an SRAM is an
-estimate, and so are the models' arcs through such paths and the power.
-The kit's view also sets 0.04 ns as the transition limit on the address
-and mask inputs, the last index of its table, which no cell meets. The flow
-reads a copy of the view without that limit and holds those pins to the
-1.0 ns data limit, and sign-off does the same (``[[timing.macro_pin]]`` in
-``signoff/lock_manager.toml``). An integrator who reads the kit's view
+tt_025C_1v80 only, which serves all corners. The grade adds 10% each way on
+them, but any slack on a path that starts or ends at an SRAM is an estimate,
+and so are the arcs of the models through such paths and the power. The view
+of the kit also sets 0.04 ns as the transition limit on the address and mask
+inputs, the last index of its table, which no cell meets. The flow reads a
+copy of the view without that limit and holds those pins to the 1.0 ns data
+limit, and sign-off does the same (``[[timing.macro_pin]]`` in
+``signoff/lock_manager.toml``). An integrator who reads the view of the kit
 unchanged will see those pins reported over their limit.
 
 Figures of run r10
