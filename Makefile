@@ -1,4 +1,4 @@
-# Stripe lock manager: build, test and sign-off
+# Stripe lock manager
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
@@ -32,19 +32,17 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage
 
-# The flow through global placement, its gates and the floorplan check, then
-# sign-off's early checks on that database
+# Placement gates, then early sign-off
 early: ci-place
 	signoff run $(SIGNOFF_CONFIG) -j 8 -D flow=$(FLOW_DIR) --early $(FLOW_DIR)/3_global.odb --out $(BUILD)/signoff/early
 
-# Bench, coverage and mutants in one sign-off run
+# Bench, coverage and mutants
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 ci: ci-function early
 
-# The project's own checks on the final database and netlist. Each one runs
-# whatever the others gave, and any failure fails the target.
+# Project checks, each run whatever the others give
 OWN_CHECKS := scan-shift four-state clock-nets clock-skew derate-check
 
 own-checks:
@@ -55,9 +53,9 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
-# Every stage to GDS and the hand-off views, the whole sign-off, then the
-# project's own checks. SIGNOFF OPEN (misses on the pending list) exits 0.
-# The sign-off run's figures go to runs/signoff.csv.
+# Full run to GDS and sign-off
+# SIGNOFF OPEN (misses on the pending list) exits 0. The figures of the
+# sign-off run go to runs/signoff.csv.
 signoff: flow-finish
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -65,8 +63,7 @@ signoff: flow-finish
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Layout picture of the placed block: macros grey, lock core blue, banks'
-# read registers green, waiter unit orange, register block red, clock cells black
+# Picture of the placed block
 picture: $(FLOW_DIR)/3_place.odb
 	PICTURE_DATABASE=$(FLOW_DIR)/3_place.odb PICTURE_BOXES=$(FLOW_DIR)/reports/picture_boxes.txt \
 	    openroad -no_init -no_splash -exit flow/lib/picture_dump.tcl

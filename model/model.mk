@@ -1,4 +1,4 @@
-# Murphi models of the lock protocol, checked with rumur (not part of CI)
+# Murphi models (not in CI)
 
 MODEL_DIR := $(BUILD)/model
 MODEL_TIMEOUT := 300
@@ -6,9 +6,9 @@ MODEL_THREADS := 2
 
 .PHONY: model
 
-# A run is named by its file and its variant. Each variant sets constants by
-# sed and must change the file, so a renamed constant cannot slip through.
-# Arguments: run name, model file, sed script, expected text in the log.
+# One model run. A variant that leaves the file unchanged fails, which
+# catches a renamed constant.
+# Arguments: run name, model file, sed script, expected text in the log
 define model_run
 $(MODEL_DIR)/$(1).log: model/$(2).m model/model.mk
 	@mkdir -p $(MODEL_DIR)
@@ -38,7 +38,7 @@ $(eval $(call model_run,protocol,lock_protocol,,No error found))
 $(eval $(call model_run,protocol_guard,lock_protocol,-e 's/^  TRACK_BOUNCES: false;/  TRACK_BOUNCES: true;/' -e 's/^  GUARD: false;/  GUARD: true;/',No error found))
 $(eval $(call model_run,pipeline,lock_pipeline,,No error found))
 
-# Variants that must fail: the fault that each rule of the design prevents
+# Variants that must fail
 $(eval $(call model_run,protocol_no_hand_back,lock_protocol,-e 's/^  HAND_BACK: true;/  HAND_BACK: false;/',no request waits while nothing can move))
 $(eval $(call model_run,protocol_no_guard,lock_protocol,-e 's/^  TRACK_BOUNCES: false;/  TRACK_BOUNCES: true;/',a retry is not turned away without end))
 $(eval $(call model_run,pipeline_stale_next,lock_pipeline,-e 's/^  CLEAR_SINGLE: true;/  CLEAR_SINGLE: false;/',updated words differ from the reference))

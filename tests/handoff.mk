@@ -1,5 +1,4 @@
-# Read-back of the hand-off views on broken copies. The self-test passes
-# only when the read-back fails on each copy and names the fault put in.
+# Hand-off read-back on broken views
 
 HANDOFF_BAD := build/tests/handoff/bad
 HANDOFF_BAD_RUN = $(HANDOFF_PYTHON) tests/handoff/readback.py $(HANDOFF_BAD) --reference $(FLOW_DIR)/reports/handoff \
@@ -7,13 +6,14 @@ HANDOFF_BAD_RUN = $(HANDOFF_PYTHON) tests/handoff/readback.py $(HANDOFF_BAD) --r
 
 .PHONY: handoff-selftest
 
-# Every view is linked from the good folder, and each case replaces one.
+# Good views, one replaced per case
 handoff-selftest:
 	@test -f $(HANDOFF_DIR)/lock_manager.lef || { echo "handoff-selftest: no views in $(HANDOFF_DIR), make handoff writes them"; exit 1; }
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
 	@for view in $(HANDOFF_DIR)/lock_manager*; do ln -s "$$(realpath $$view)" $(HANDOFF_BAD)/; done
 
+# SDC naming a missing port
 	@rm $(HANDOFF_BAD)/lock_manager_func_ss_100C_1v60.sdc
 	$(HANDOFF_PYTHON) tests/handoff/break_view.py sdc $(HANDOFF_DIR)/lock_manager_func_ss_100C_1v60.sdc \
 		$(HANDOFF_BAD)/lock_manager_func_ss_100C_1v60.sdc --name acq_bogus
@@ -23,6 +23,7 @@ handoff-selftest:
 	@grep "FAIL" $(HANDOFF_BAD)/sdc.log
 	@grep "FAIL" $(HANDOFF_BAD)/sdc.log | grep -q "acq_bogus" || { echo "handoff-selftest: FAIL the read-back did not name acq_bogus"; exit 1; }
 
+# Second top cell
 	@rm $(HANDOFF_BAD)/lock_manager.gds
 	$(HANDOFF_PYTHON) tests/handoff/break_view.py gds $(HANDOFF_DIR)/lock_manager.gds $(HANDOFF_BAD)/lock_manager.gds --name stray
 	@if $(HANDOFF_BAD_RUN) --only gds > $(HANDOFF_BAD)/gds.log 2>&1; then \
@@ -31,6 +32,7 @@ handoff-selftest:
 	@grep "FAIL" $(HANDOFF_BAD)/gds.log
 	@grep "FAIL" $(HANDOFF_BAD)/gds.log | grep -q "2 top cells (lock_manager, stray)" || { echo "handoff-selftest: FAIL the read-back did not name the cell stray"; exit 1; }
 
+# Liberty group left open
 	@rm $(HANDOFF_BAD)/lock_manager_ss_100C_1v60.lib
 	$(HANDOFF_PYTHON) tests/handoff/break_view.py liberty $(HANDOFF_DIR)/lock_manager_ss_100C_1v60.lib \
 		$(HANDOFF_BAD)/lock_manager_ss_100C_1v60.lib --name acq_ready

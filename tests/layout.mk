@@ -1,6 +1,4 @@
-# Layout checks on the final database: clock nets, clock skew and insertion,
-# slow-corner derate. They read the finish stage's outputs and never build
-# them, so a missing database or SPEF fails the check.
+# Layout checks on the final database
 
 FLOW_DIR ?= build/flow/lock_manager
 OPENROAD ?= openroad
@@ -19,7 +17,7 @@ clock-nets:
 	@mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_RUN) tests/clock_nets.tcl
 
-# Each corner runs in a session of its own, and all of them run before the verdict
+# One session per corner
 clock-skew:
 	@mkdir -p $(LAYOUT_DIR)
 	@failed=0; \
@@ -35,8 +33,7 @@ derate-check:
 	done; \
 	exit $$failed
 
-# Each self-test passes only when its check fails on a bad input and names
-# the fault that was put in.
+# Self-tests on bad inputs
 
 layout-selftest: clock-nets-selftest clock-nets-pin-selftest clock-skew-selftest derate-selftest
 
@@ -45,7 +42,7 @@ layout-selftest: clock-nets-selftest clock-nets-pin-selftest clock-skew-selftest
 $(LAYOUT_BAD):
 	mkdir -p $@
 
-# Bad database: the net behind the lk_clk root buffer loses its trunk rule
+# Trunk net without its rule
 define layout_strip_rule
 read_db $(FLOW_DIR)/final.odb
 set block [ord::get_db_block]
@@ -77,8 +74,7 @@ clock-nets-selftest: | $(LAYOUT_BAD)
 		echo "clock-nets-selftest: FAIL the check did not list $$(cat $(LAYOUT_BAD)/no_rule.net)"; exit 1; \
 	fi
 
-# Bad database: the cell that the lk_clk root drives moves 40 um east, so
-# the via stack that reached its input stands away from any pin
+# Root load moved 40 um east
 define layout_move_pin
 read_db $(FLOW_DIR)/final.odb
 set block [ord::get_db_block]
@@ -117,7 +113,7 @@ clock-nets-pin-selftest: | $(LAYOUT_BAD)
 		echo "clock-nets-pin-selftest: FAIL the check did not list $$(cat $(LAYOUT_BAD)/moved.net) away from any pin"; exit 1; \
 	fi
 
-# Bad database: one hclk register loses its clock
+# One hclk register unclocked
 define layout_unclock
 source flow/lib/stage.tcl
 read_db $(FLOW_DIR)/final.odb
@@ -136,8 +132,7 @@ $$sink disconnect
 write_db $(LAYOUT_BAD)/unclocked.odb
 endef
 
-# Bad database: the lk_clk leaf buffer with the most registers becomes a
-# delay cell, so that its registers are clocked late
+# Busiest lk_clk leaf as a delay cell
 define layout_delay_cell
 source flow/lib/stage.tcl
 read_db $(FLOW_DIR)/final.odb
@@ -166,8 +161,9 @@ close $$handle
 write_db $(LAYOUT_BAD)/delay_cell.odb
 endef
 
-# The fast corner passes on the final database, and each bad copy must
-# fail it for the fault put in.
+# Bad copies at the fast corner
+# The fast corner passes on the final database, and a failure there comes
+# from the fault put in.
 clock-skew-selftest: | $(LAYOUT_BAD)
 	$(file > $(LAYOUT_BAD)/unclock.tcl,$(layout_unclock))
 	$(file > $(LAYOUT_BAD)/delay_cell.tcl,$(layout_delay_cell))
@@ -195,7 +191,7 @@ clock-skew-selftest: | $(LAYOUT_BAD)
 		echo "clock-skew-selftest: FAIL the delayed registers are not reported"; exit 1; \
 	fi
 
-# Bad constraints: a copy of the functional SDC whose grade leaves out aging
+# SDC copy without aging
 derate-selftest: | $(LAYOUT_BAD)
 	sed 's#constraints/interfaces.sdc#$(LAYOUT_BAD)/interfaces.sdc#' constraints/func.sdc > $(LAYOUT_BAD)/func.sdc
 	sed 's/^grade::timing$$/set grade::aging 0.0\ngrade::timing/' constraints/interfaces.sdc > $(LAYOUT_BAD)/interfaces.sdc

@@ -1,4 +1,4 @@
-# Gate-level simulations of the final netlist: scan shift and four-state reset
+# Gate-level simulations of the final netlist
 
 SIM_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
@@ -13,8 +13,7 @@ IVERILOG ?= iverilog
 VVP ?= vvp
 SIM_TIMEOUT ?= 600
 
-# Kit views: functional cell models with a unit delay on every flop, and
-# pin directions from the typical Liberty files
+# Kit cell models and Liberty pins
 SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref
 SIM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SIM_LIBERTY := --liberty $(SIM_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -25,15 +24,15 @@ SIM_COMPILE := $(IVERILOG) -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 
 .PHONY: scan-shift four-state scan-shift-selftest four-state-selftest
 
-# Icarus refuses the kit's SRAM models, which use their memory array in a
-# message before declaring it. The run-time copies declare it first and drop
-# the message printed on every access.
+# Icarus refuses the SRAM models of the kit, which use their memory array in
+# a message before declaring it. The run-time copies declare it first and drop
+# the message printed on each access.
 $(SIM_DIR)/models/%.v: $(SIM_KIT)/sky130_sram_macros/verilog/%.v
 	@mkdir -p $(@D)
 	awk '/^reg \[DATA_WIDTH-1:0\] +mem /{next} {print} /output \[DATA_WIDTH-1:0\] dout1;/{print "  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];"}' $< \
 	    | sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' > $@
 
-# Scan shift through every chain
+# Scan shift
 scan-shift: $(SIM_MODELS)
 	@test -f $(NETLIST) || { echo "scan-shift: no netlist at $(NETLIST)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
@@ -45,7 +44,7 @@ scan-shift: $(SIM_MODELS)
 	if [ $$status -ne 0 ]; then echo "scan-shift: simulation ended with status $$status"; exit 1; fi; \
 	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
 
-# Both resets pulsed from an unknown state
+# Four-state reset
 four-state: $(SIM_MODELS)
 	@test -f $(NETLIST) || { echo "four-state: no netlist at $(NETLIST)"; exit 1; }
 	@mkdir -p $(FOUR_STATE_DIR)
@@ -56,9 +55,9 @@ four-state: $(SIM_MODELS)
 	if [ $$status -ne 0 ]; then echo "four-state: simulation ended with status $$status"; exit 1; fi; \
 	grep -q '^FOUR STATE PASS' $(FOUR_STATE_DIR)/four_state.log
 
-# The scan test on two broken copies: the scan enable of a flop in chain 3
-# tied low, which only the simulation can see, and the scan data of a flop in
-# chain 5 tied low, which the trace must refuse
+# Scan self-test on two broken copies
+# A scan enable tied low can only be seen in simulation, and a scan data pin
+# tied low must already stop the trace.
 SCAN_SELFTEST_DIR := $(SIM_DIR)/scan_selftest
 
 scan-shift-selftest: $(SIM_MODELS)
@@ -85,8 +84,7 @@ scan-shift-selftest: $(SIM_MODELS)
 	    { echo "scan-shift-selftest: FAIL, expected chain 5 to be reported as cut"; exit 1; }
 	@echo "scan-shift-selftest: PASS, the scan test failed on both broken copies"
 
-# The four-state test on a copy in which the acq_ready flop has no reset and
-# holds its own value
+# Four-state self-test, acq_ready without reset
 FOUR_STATE_SELFTEST_DIR := $(SIM_DIR)/four_state_selftest
 
 four-state-selftest: $(SIM_MODELS)
