@@ -26,13 +26,14 @@ proc area_of {inst} {
     return [expr {double([$master getWidth]) * [$master getHeight]}]
 }
 
-# Layers from the specification's limits
+# Layer limits of sign-off
 set handle [open signoff/$design.limits.toml]
 set limits [read $handle]
 close $handle
 regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits -> limit_top
 regexp {\ntop_supply_layer\s*=\s*"([^"]+)"} $limits -> limit_supply
 
+# Kit and macro views
 read_lef $tech_lef
 read_lef $cell_lef
 foreach macro $macros {
@@ -44,7 +45,7 @@ proc level {name} {
     return [[$::tech findLayer $name] getRoutingLevel]
 }
 
-# Utilization of the floorplan, before scan and repair add to the cells
+# Utilization at the floorplan
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $build_dir/2_floorplan.odb
 set floorplan [[$floorplan_db getChip] getBlock]
@@ -60,6 +61,7 @@ if {abs($start - $utilization) > 0.005} {
 }
 verdict [format "utilization %.2f%% at the floorplan (target %.0f%%)" [expr {100 * $start}] [expr {100 * $utilization}]] $problems
 
+# Placed database
 read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -78,8 +80,7 @@ if {abs($ratio - $aspect) > 0.01 * $aspect} {
 }
 verdict [format "outline %.2f x %.2f um, %.3f to 1" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $ratio] $problems
 
-# Macro rows: ways 0 and the waiter context north of the spine, ways 1 and
-# the links south; banks 0 and 1 west of the waiter macros, 2 and 3 east
+# Macro rows and columns
 set macro_boxes {}
 set columns {}
 set problems {}
@@ -115,7 +116,7 @@ foreach inst [$block getInsts] {
         lappend problems "$name is not in the $row row"
     }
 
-    # The read port must face the spine.
+    # Read port toward the spine
     set low 0
     set high 0
     foreach iterm [$inst getITerms] {
@@ -156,7 +157,7 @@ foreach row {north south} {
 }
 verdict "macro rows, order, orientation and read ports" $problems
 
-# Keep-outs: no cell and no row inside a macro's halo
+# Macro keep-outs
 set halo [expr {round($macro_halo * $dbu)}]
 set problems {}
 foreach inst [$block getInsts] {
@@ -253,7 +254,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict "pin sides and layers" $problems
 
-# Scan: every flop a scan flop, chains per domain as planned and balanced
+# Scan flops and chains
 set problems {}
 set flops {}
 foreach inst [$block getInsts] {
@@ -312,7 +313,7 @@ dict for {clock counts} $lengths {
 }
 verdict "scan chains ([dict size $flops] flops)" $problems
 
-# Routing layers: the flow's settings and the database against the limits
+# Routing layers against the limits
 set problems {}
 foreach {what range} [list signal $signal_layers clock $clock_layers] {
     set top [lindex [split $range -] 1]

@@ -1,4 +1,4 @@
-# Clock nets above the leaf level: layers, routed length and width
+# Clock nets above the leaf level
 source flow/lock_manager/setup.tcl
 source flow/lib/stage.tcl
 
@@ -6,12 +6,11 @@ set database [expr {[info exists ::env(CLOCK_NETS_DB)] ? $::env(CLOCK_NETS_DB) :
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/tests/layout"}]
 set report_file [expr {[info exists ::env(CLOCK_NETS_REPORT)] ? $::env(CLOCK_NETS_REPORT) : "$layout_dir/clock_nets.txt"}]
 
-# Trunks run on met3 and met4 at twice the technology's width and spacing.
-# A trunk net may leave those layers only to reach a pin. Each such stretch,
-# from a cell pin on li1 or met1 through met2 to the first free trunk track,
-# may be 5 um long, a little under two cell rows (5.44 um). That is room to
-# climb the via stack and step aside to a track with the doubled spacing,
-# and no room to route along met1 or met2.
+# Trunk rule
+# A stretch off the trunk layers may be 5 um long, a little under two cell
+# rows (5.44 um). That is room to climb the via stack from a pin and step
+# aside to a track at the doubled spacing, and no room to route along met1
+# or met2.
 set trunk_layers {met3 met4}
 set trunk_factor 2.0
 set access_length 5.0
@@ -25,8 +24,7 @@ if {![file readable $database]} {
     fail "no database $database"
 }
 
-# A net above the leaf level drives a buffer, an inverter or a clock gate
-# that passes the clock on
+# Pin of a tree cell that passes the clock on
 proc passes_clock_on {iterm} {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![flow::is_tree_cell $inst]} {
@@ -51,8 +49,7 @@ proc overlaps {a b} {
     return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
 }
 
-# Wire shapes of a net, each as {layers box pin via}, where a via lists
-# both its layers and pin marks a shape that the wire joins to a pin
+# Wire shapes as {layers box pin via}
 proc net_shapes {net} {
     set shapes {}
     set wire [$net getWire]
@@ -68,8 +65,8 @@ proc net_shapes {net} {
         }
     }
 
-    # A cell pin is reached by the via stack above it, so a shape over a pin
-    # of the net is joined to that pin. The router marks no pin in its wires.
+    # The router marks no pin in its wires. A shape over a pin of the net is
+    # taken as joined to it, because the via stack sits right above the pin.
     set pin_boxes {}
     foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
@@ -111,8 +108,7 @@ proc net_shapes {net} {
     return $shapes
 }
 
-# Centre-line length of a wire shape (um), whose box extends half a width
-# past each end
+# Centre-line length (um), without the half width at each end
 proc shape_length {corners} {
     lassign $corners x0 y0 x1 y1
     set long [expr {max($x1 - $x0, $y1 - $y0)}]
@@ -125,8 +121,7 @@ proc shape_width {corners} {
     return [expr {min($x1 - $x0, $y1 - $y0) / $::dbu}]
 }
 
-# Stretches off the trunk layers: shapes on other layers joined by overlap
-# or by a via between two such layers. Returns {length at_pin} for each.
+# Connected stretches off the trunk layers, as {length at_pin}
 proc stretches {shapes} {
     set members {}
     foreach item $shapes {
@@ -193,8 +188,7 @@ if {[catch {
     set tech [ord::get_db_tech]
     set dbu [expr {double([$tech getDbUnitsPerMicron])}]
 
-    # Clock nets of each tree, from its port through buffers, inverters and
-    # clock gates
+    # Clock nets of each tree
     set clock_of {}
     foreach port $clock_ports {
         set bterm [$block findBTerm $port]
@@ -209,6 +203,7 @@ if {[catch {
     fail "cannot read $database: $message"
 }
 
+# Report
 set handle [open $report_file w]
 puts $handle "Clock nets above the leaf level in $database"
 puts $handle "Trunks on [join $trunk_layers { and }] at ${trunk_factor}x the technology's width and spacing, with pin access stretches up to $access_length um"
@@ -245,7 +240,7 @@ foreach net [dict keys $clock_of] {
     set name [$net getName]
     dict incr summary "$clock nets"
 
-    # Rule
+    # Non-default rule
     set rule [$net getNonDefaultRule]
     set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
     if {$rule eq "NULL"} {
@@ -312,6 +307,7 @@ foreach net [dict keys $clock_of] {
     }
 }
 
+# Summary and verdict
 puts $handle ""
 set trunk_nets 0
 foreach clock $clock_ports {

@@ -1,8 +1,8 @@
-# Clock insertion delay and skew over every sink, at one corner
+# Clock insertion delay and skew at one corner
 source flow/lock_manager/setup.tcl
 source flow/lib/stage.tcl
 
-# The specification's targets (ns)
+# Limits (ns)
 set insertion_limit 3.5
 set skew_limit 0.6
 
@@ -17,7 +17,7 @@ proc fail {message} {
     exit 1
 }
 
-# Parasitics by corner, as the finish stage extracts them
+# Parasitics by corner
 set notes {}
 switch $role {
     slow {
@@ -60,8 +60,7 @@ if {[catch {
     fail "cannot set up the session: $message"
 }
 
-# Register and macro clock pins in the netlist. Clock gates are no sinks,
-# the registers behind them are.
+# Register and macro clock pins, clock gates aside
 set block [ord::get_db_block]
 proc is_clock_pin {iterm} {
     set inst [$iterm getInst]
@@ -84,7 +83,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The clock pins that each tree reaches, through buffers, inverters and gates
+# Clock pins reached by each tree
 set traced {}
 foreach port $clock_ports {
     set bterm [$block findBTerm $port]
@@ -102,8 +101,8 @@ foreach port $clock_ports {
     dict set traced $port $pins
 }
 
-# Every clock net must have parasitics from the SPEF. A SPEF from another
-# run leaves nets out, and their wires would count as nothing.
+# Each clock net must have parasitics from the SPEF. A SPEF from another run
+# leaves nets out, and their wires would count as nothing.
 set tree_nets {}
 foreach port $clock_ports {
     foreach net [flow::clock_nets_of [list [[$block findBTerm $port] getNet]]] {
@@ -171,8 +170,7 @@ if {[catch {
         }
         set edge [sta::time_sta_ui [$clock time rise]]
 
-        # Sinks as the timer sees them: register clock pins that the clock
-        # reaches, without the clock gates' own latches
+        # Timed sinks, without the gate latches
         set sinks {}
         foreach pin [all_registers -clock $clock -clock_pins] {
             set iterm [sta::sta_to_db_pin $pin]
@@ -263,7 +261,7 @@ if {[catch {
         }
     }
 
-    # Every clock pin in the netlist must be a sink of one of the clocks.
+    # Unclocked pins in the netlist
     set unclocked {}
     foreach iterm [dict keys $netlist_pins] {
         if {![dict exists $timed $iterm]} {

@@ -1,9 +1,8 @@
-# Late cell derates in force at one corner, measured on cell arcs
+# Late derates in force at one corner
 source flow/lock_manager/setup.tcl
 source flow/lib/stage.tcl
 
-# The specification's derates: 5% OCV, 8% aging at the slow corner only,
-# and 10% on the macros, which have a typical view alone
+# Expected derates
 set ocv 0.05
 set aging 0.08
 set typical_view 0.10
@@ -54,9 +53,8 @@ if {[catch {
     fail "cannot set up the session: $message"
 }
 
-# Arcs to measure, as {kind from_pin from_edge to_pin to_edge}: the root
-# buffer of each clock, every clock gate and every macro's read port. The
-# macro drives dout1 on the falling edge of clk1.
+# Arcs as {kind from_pin from_edge to_pin to_edge}
+# The macros drive dout1 on the falling edge of clk1.
 set block [ord::get_db_block]
 set arcs {}
 foreach port $clock_ports {
@@ -76,7 +74,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Delay of each arc from the arrivals at its two pins, late and early
+# Late and early arc delays
 proc arc_delays {arcs} {
     set delays {}
     foreach arc $arcs {
@@ -90,6 +88,7 @@ proc arc_delays {arcs} {
     return $delays
 }
 
+# Derated, then plain
 if {[catch {
     set derated [arc_delays $arcs]
     unset_timing_derate

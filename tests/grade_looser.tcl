@@ -1,8 +1,8 @@
-# The grade must stop on any value looser than the kit's
+# Grade against looser values
 source flow/lock_manager/setup.tcl
 source flow/lib/stage.tcl
 
-# The grade as written passes, on the floorplan
+# Grade as written
 flow::read_kit
 read_db $build_dir/2_floorplan.odb
 flow::set_rc
@@ -18,6 +18,7 @@ foreach layer_name $grade::trunk_layers {
 }
 puts "ok   the grade as written, with a trunk rule of twice the kit's width and spacing"
 
+# Looser values, one at a time
 set failures 0
 proc expect_refusal {what variable value command} {
     set kept [set $variable]

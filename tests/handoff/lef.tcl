@@ -1,4 +1,4 @@
-# Read-back of the abstract with the kit's technology LEF, in OpenROAD
+# Abstract read-back in OpenROAD
 source flow/lock_manager/setup.tcl
 
 set path $::env(HANDOFF_DIR)/$design.lef

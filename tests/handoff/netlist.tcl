@@ -1,5 +1,4 @@
-# Read-back of the netlist with one mode's SDC and one corner's SPEF, in
-# OpenSTA, with the kit's own views of the cells and SRAMs
+# Netlist read-back with one SDC and one SPEF
 source flow/lock_manager/setup.tcl
 
 set role $::env(HANDOFF_CORNER)
@@ -35,7 +34,7 @@ foreach clock [all_clocks] {
     }
 }
 
-# Every port's worst slacks as the project's own SDC gave them at hand-off
+# Port slacks against the hand-off reference
 set reference $::env(HANDOFF_REFERENCE)/ports_${mode}_$corner.txt
 if {![file readable $reference]} {
     fail "no port slacks at $reference"
