@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-# Copy of a netlist in which the flop behind one output has no reset and
-# holds its own value, for the four-state test's own failing case
+# Netlist copy with one output flop never reset
 
 import argparse
 import os
@@ -21,8 +20,8 @@ def main():
 
     try:
         netlist = Netlist(arguments.netlist)
-        # Only the path behind one output matters here, so a net with two
-        # drivers elsewhere is left to the scan test to report.
+        # Not strict, because a net with two drivers elsewhere is for the scan
+        # test to report
         connectivity = Connectivity(netlist, liberty_pins(arguments.liberty), strict=False)
         driver, passed, inverted = connectivity.source(arguments.output)
         if driver is None or driver[0] in ("port", "constant") or driver[1] != "Q":

@@ -7,11 +7,10 @@ module four_state_tb;
     localparam real H_PERIOD = 20.0;
     localparam int RESET_CYCLES = 4;
 
-    // Two-stage reset synchronizers: the logic leaves reset on the second
-    // rising edge after the reset input rises.
+    // Two-stage reset synchronizers
     localparam int SYNC_STAGES = 2;
 
-    // Past the 256-cycle table clear, so that the ready outputs rise
+    // Past the 256-cycle table clear
     localparam int LK_CHECKED_CYCLES = 300;
     localparam int LK_LAST_CYCLE = SYNC_STAGES + LK_CHECKED_CYCLES - 1;
     localparam int SHOWN_UNKNOWNS = 4;
@@ -64,7 +63,7 @@ module four_state_tb;
         .scan_out  (scan_out)
     );
 
-    // Clocks, asynchronous to each other
+    // Asynchronous clocks
     always #(LK_PERIOD / 2) lk_clk = !lk_clk;
 
     initial begin
@@ -72,7 +71,7 @@ module four_state_tb;
         forever #(H_PERIOD / 2) hclk = !hclk;
     end
 
-    // Rising edges since each reset was released, -1 while in reset
+    // Edges since reset release, -1 in reset
     int lk_cycle = -1;
     int h_cycle = -1;
     int lk_checked = 0;
@@ -102,7 +101,7 @@ module four_state_tb;
         end
     endtask
 
-    // Outputs are sampled mid-cycle, on the falling edge.
+    // Sample on the falling edge
     always @(negedge lk_clk) begin
         if (running && lk_cycle >= SYNC_STAGES) begin
             lk_checked++;
@@ -125,8 +124,7 @@ module four_state_tb;
         end
     end
 
-    // Resets: lk_rst_n for a few lk_clk cycles, hresetn for a few hclk
-    // cycles, each released between clock edges
+    // Resets, released between clock edges
     initial begin
         #1;
         $display("four-state: before reset acq_ready %b, rel_ready %b, gnt_valid %b, hreadyout %b, hresp %b",
@@ -148,7 +146,7 @@ module four_state_tb;
             end
         join
 
-        // The last checked cycle has been sampled when the next edge comes.
+        // One edge past the last checked cycle
         wait (lk_cycle == LK_LAST_CYCLE + 1);
         running = 1'b0;
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Broken copies of hand-off views, for the read-back's own failing cases
+# Broken copies of hand-off views
 
 import argparse
 import sys

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Read-back of the layout in KLayout: the block must be the only top cell
+# Layout read-back in KLayout
 
 import sys
 

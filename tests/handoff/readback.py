@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-# Reads each hand-off view back with the tool an integrator would use, and
-# writes one line a view to readback.txt beside the views
+# Read-back of the hand-off views
 
 import argparse
 import os
@@ -12,7 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 SETUP = "flow/lock_manager/setup.tcl"
 KINDS = ("lef", "liberty", "netlist", "gds")
 
-# Any warning or error of the tools fails the view it came with.
+# Warnings and errors that fail a view
 COMPLAINT = re.compile(r"^\s*(warning|error)\b|\[(warning|error)\b", re.IGNORECASE)
 
 
@@ -131,8 +130,7 @@ def main():
         check.run(arguments.logs)
         print(f"{check.view}: {'pass' if check.passed else 'FAIL'} {check.detail}", flush=True)
 
-    # The views must name the same signal pins, and the layout must have
-    # the abstract's outline.
+    # Same pins and outline in all views
     rows = [(check.view, check.tool, "pass" if check.passed else "FAIL", check.detail) for check in checks]
     named = {check.view: read_pins(check.pins) for check in checks if check.pins and check.passed}
     if len(named) > 1:

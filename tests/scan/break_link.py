@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-# Copy of a netlist with one scan pin of the middle flop of a chain moved to
-# another net, for the shift test's own failing case
+# Netlist copy with one scan link broken
 
 import argparse
 import sys

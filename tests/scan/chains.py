@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Scan chains of a netlist, traced from each scan output back to its scan input
+# Scan chains of a netlist, traced back from each output
 
 import argparse
 import sys
@@ -72,7 +72,7 @@ def main():
         polarity = ", inverting" if inverted else ""
         print(f"chain {index}: {len(flops)} flops from scan_in[{index}] to scan_out[{index}]{polarity}")
 
-    # Every scan flop on exactly one chain
+    # One chain per scan flop
     owner = {}
     for index, flops, inverted in chains:
         for name in flops:

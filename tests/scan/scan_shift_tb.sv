@@ -20,7 +20,7 @@ module scan_shift_tb;
     wire hreadyout;
     wire hresp;
 
-    // Resets stay released, which scan_mode passes straight to the flops.
+    // Resets held released
     lock_manager dut (
         .lk_clk    (clock),
         .lk_rst_n  (1'b1),
@@ -102,8 +102,7 @@ module scan_shift_tb;
             end
         end
 
-        // The pattern is longer than every chain, so each chain is filled
-        // with it and then compared over more than its own length.
+        // Fill each chain, then compare past its length
         cycles = 2 * longest + 64;
         applied = new[cycles];
 
@@ -126,7 +125,7 @@ module scan_shift_tb;
                 end
             end
 
-            // Next bit of each chain's pseudo-random pattern
+            // Next pseudo-random bit per chain
             for (int chain = 0; chain < CHAINS; chain++) begin
                 pattern[chain] = {pattern[chain][30:0], pattern[chain][31] ^ pattern[chain][21] ^ pattern[chain][1] ^ pattern[chain][0]};
                 next_bits[chain] = pattern[chain][0];
