@@ -1,7 +1,6 @@
 -- Lookup pipeline of the stripe lock manager, one lk_clk cycle per step
 
--- One set of two ways holds all three stripes. A requester owns the waiter
--- slot of its own number.
+-- One set holds all three stripes
 const
   SLOTS: 3;
   STRIPES: 3;
@@ -227,8 +226,8 @@ begin
   endif;
 end;
 
--- The reference takes the next waiter from its own link words at the head
--- update's decide, the pipeline from the link word that the wake unit read.
+-- At the decide of a head update, the reference takes the next waiter from
+-- its link words, and the pipeline from the link word that the wake unit read.
 procedure HeadUpdate(var set: Set; var op: Operation; s: Stripe; reference: boolean);
 var w: Way;
 begin
@@ -352,7 +351,7 @@ begin
   endswitch;
 end;
 
--- One cycle: the issuing operation enters stage 1
+-- One cycle, issuing into stage 1
 
 procedure Cycle(issued: Operation);
 var edge_write: boolean;
@@ -361,7 +360,7 @@ var entry: Wake;
 begin
   pipe[1] := issued;
 
-  -- wake unit: read the woken slot's link word at the end of this cycle
+  -- wake unit reads a link word at the end of the cycle
   if isundefined(head_update.kind) & wake_count > 0 then
     entry := wakes[0];
     for i: 0..QUEUE-2 do
@@ -580,7 +579,7 @@ invariant "every locked stripe has one owner"
     Hit(model_set, s) = !isundefined(holder[s])
   endforall;
 
--- Tally where each waiting request is kept.
+-- Where each waiting request is kept
 function WaitersAccounted(): boolean;
 var found: array[Slot] of 0..SLOTS+QUEUE+LAST;
 var x: Slot;

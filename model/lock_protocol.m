@@ -296,8 +296,8 @@ end;
 
 -- Requesters
 
--- Every range is a pair. Pairs can close a cycle of waiters through the
--- set of bank 0, and a single stripe adds no new case but ten times the states.
+-- Pairs only. They can close a cycle of waiters through the set of bank 0,
+-- and a single stripe adds no case but ten times the states.
 function Offered(f: Stripe; c: Count): boolean;
 begin
   return c = 2 & f + c <= STRIPES;
@@ -317,8 +317,8 @@ ruleset r: Requester; f: Stripe; c: Count do
   end;
 endruleset;
 
--- A requester that receives its grant sends its release in the same step.
--- The manager cannot tell holding from a grant still on its way, so no
+-- A requester sends its release in the step that takes its grant. The
+-- manager cannot tell holding from a grant still on its way, and no
 -- behaviour of the manager is lost.
 ruleset r: Requester do
   rule "receive grant, send release"
@@ -439,7 +439,7 @@ invariant "a set holds at most two entries"
 
 -- Tables
 
--- Walk every chain and list once and tally where each request is found.
+-- Tally of requests over all chains and lists
 function TablesConsistent(): boolean;
 var found: array[Requester] of 0..REQUESTERS;
 var x: Requester;
