@@ -593,9 +593,11 @@ them, but any slack on a path that starts or ends at an SRAM is an estimate,
 and so are the arcs of the models through such paths and the power. The view
 of the kit also sets 0.04 ns as the transition limit on the address and mask
 inputs, the last index of its table, which no cell meets. The flow reads a
-copy of the view without that limit and holds those pins to the 1.0 ns data
-limit, and sign-off does the same (``[[timing.macro_pin]]`` in
-``signoff/lock_manager.toml``). An integrator who reads the view of the kit
+copy of the view without that limit, so those pins fall back to the view's
+default limit of 0.5 ns during placement and routing. Sign-off holds them to
+the 1.0 ns data limit (``[[timing.macro_pin]]`` in
+``signoff/lock_manager.toml``), because OpenSTA's ``set_max_transition``
+takes no pins (STA-0100). An integrator who reads the view of the kit
 unchanged will see those pins reported over their limit.
 
 Figures of run r10

@@ -531,8 +531,16 @@ We use inverters because a ``clkinv_16`` takes about 0.15 ns less than a
 ``clkbuf_16`` at the same load at ss_100C_1v60, and the tree has ten stages
 from the pin to a register.
 
-After placement the script matches delays at the leaves. Leaves with few
-registers, or with a short path from the pin, arrive early. Each early leaf
+A tree cell whose centre falls on an SRAM or its halo is moved to the edge of
+the halo that faces the spine, so that only the last wire into the south strip
+(the register block and the reset synchronizer) crosses the SRAM row. Run r14
+moved such cells to the nearest edge instead. A node above spine registers then
+landed in the south strip, and the clock of the register block crossed the
+SRAM row three times, through the 60 um channels.
+
+After placement the script routes the block globally and matches delays at the
+leaves on those routes. Leaves with few registers, or with a short path from
+the pin, arrive early. Each early leaf
 keeps its ``clkbuf_16`` and gets a delay cell in front of it. The cell is
 chosen from ``clkbuf_1``, ``clkbuf_2`` and the clock delay buffers
 (``clkdlybuf4s*``) as the one whose added delay comes nearest to the lead of
@@ -541,7 +549,9 @@ delay of each cell is measured once, on the earliest leaf. A delay cell drives
 only the buffer input beside it. Its delay hardly depends on its position, and
 the registers keep the edge of the leaf buffer. Run r10 instead replaced the
 leaf buffer itself with a slower cell, and the clock pins of those registers
-then rose in up to 193 ps at the typical corner, against the 150 ps limit.
+then rose in up to 193 ps at the typical corner, against the 150 ps limit. Run
+r14 matched on placement estimates, and its routed tree came out 0.42 ns
+earlier to 0.48 ns later than estimated, where wires went round the SRAMs.
 
 The table gives the budget per stage at ss_100C_1v60 with the late derate. The
 figures are placement estimates from run r10, with the wires taken at the

@@ -53,13 +53,18 @@ proc tree::groups {items limit {span 0}} {
     return [concat [groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [groups [lrange $sorted $cut end] $limit $span]]
 }
 
-# A point outside every macro's halo, moved to the nearest side of the halo
-# it falls in
+# A point outside every macro's halo. A point inside one goes to the side of
+# the halo that faces the spine. Run r14 moved such points to the nearest side
+# instead, which put a node above spine registers in the south strip, and its
+# clock crossed the SRAM row three times on the way to the register block.
 proc tree::outside_macros {x y} {
     variable keep_outs
+    variable spine
     if {![info exists keep_outs]} {
         set halo [expr {round($::macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
         set keep_outs {}
+        set core [[ord::get_db_block] getCoreArea]
+        set spine [expr {([$core yMin] + [$core yMax]) / 2}]
         foreach inst [[ord::get_db_block] getInsts] {
             if {[[$inst getMaster] isBlock]} {
                 set box [$inst getBBox]
@@ -73,9 +78,11 @@ proc tree::outside_macros {x y} {
         if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
             continue
         }
-        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        if {($bottom + $top) / 2 < $spine} {
+            set y $top
+        } else {
+            set y $bottom
+        }
     }
     return [list $x $y]
 }
