@@ -11,7 +11,7 @@ include tests/sim.mk
 include tests/layout.mk
 include tests/handoff.mk
 
-.PHONY: help bench mutants coverage early ci ci-function signoff own-checks clean picture
+.PHONY: help bench mutants coverage early ci ci-function signoff own-checks clean picture picture-routed
 
 help:
 	@echo "make bench      testbench runs through signoff (design, bench)"
@@ -68,6 +68,12 @@ picture: $(FLOW_DIR)/3_place.odb
 	PICTURE_DATABASE=$(FLOW_DIR)/3_place.odb PICTURE_BOXES=$(FLOW_DIR)/reports/picture_boxes.txt \
 	    openroad -no_init -no_splash -exit flow/lib/picture_dump.tcl
 	$${PYTHON_EXE:-python3} flow/lib/picture.py $(FLOW_DIR)/reports/picture_boxes.txt doc/images/placed.png
+
+# Picture of the routed block
+picture-routed: $(FLOW_DIR)/final.odb
+	PICTURE_DATABASE=$(FLOW_DIR)/final.odb PICTURE_BOXES=$(FLOW_DIR)/reports/picture_routed_boxes.txt \
+	    openroad -no_init -no_splash -exit flow/lib/picture_dump.tcl
+	$${PYTHON_EXE:-python3} flow/lib/picture.py $(FLOW_DIR)/reports/picture_routed_boxes.txt doc/images/routed.png
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow

@@ -40,6 +40,10 @@ repair_antennas $diode_cell -iterations 8 -ratio_margin $antenna_margin
 # 3 mm round the SRAM row for 0.5 mm of distance. Rounds go on while the
 # global routes show a miss, three at most.
 for {set round 1} {$round <= 3} {incr round} {
+    # The placement estimate clears the resizer's list of changed nets,
+    # which the diodes fill and the global-route estimate leaves standing
+    # (EST-0104 at the next repair otherwise).
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "route: electrical repair round $round, $misses slew and capacitance misses"
