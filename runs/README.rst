@@ -161,3 +161,13 @@ sign-off run recorded.
      - 0 (DRC and router); 0 antenna nets
      - 5.039
      - 22,148 and 4,350 diodes
+   * - r15_route_estimates
+     - b414a32 (databases of r14), scratch scripts
+     - clock stage and route stage up to the last repair, on global routes
+     - +0.070 (clock stage, placement estimate)
+     - 0
+     - +0.246 (clock stage)
+     - 0
+     - not run
+     - 5.039
+     - not counted
