@@ -115,6 +115,40 @@ The latest leaf on global routes is still 0.12 ns over the 3.5 ns limit.
      - 3.621 (global routes)
      - 212 of 309
 
+Incremental ECO round
+---------------------
+
+Run 13's ECO round destroyed every signal wire and routed the block again,
+which left setup at -0.980 ns. This time the round locked every cell that
+the repair left alone, and destroyed only the wires of the nets of new,
+resized or moved cells (a scratch copy of ``eco.tcl`` at six threads, on
+run 14's routed database, with the extraction of the finish stage)::
+
+    eco_before slow: setup worst -0.545 ns, total -1.966 ns; hold worst 0.232 ns, total 0.000 ns
+    ECO: 613 cells new, resized or moved, 0 removed, 1571 nets routed again
+
+The detailed router then stopped at once on 72 nets that the round had not
+touched::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(6.9, 332.18) end=(10.12, 332.33), layer met3 on net macro_input10353
+
+A scan of every wire in the database with ``odb::dbWireDecoder`` found no
+segment that changes both coordinates, before or after any step of the
+round, so the router misreads these wires. Those nets lost their wires as
+well and the router started again. It took the block through 16,693
+violations in its first pass, as a full route does, and ended clean; three
+antenna rounds followed. After extraction::
+
+    eco_after slow: setup worst -0.805 ns, total -5.013 ns; hold worst 0.296 ns, total 0.000 ns
+    ECO after: slew 213 cap 71
+
+The SRAM input nets of that database still share their buffers' names, so
+their parasitics were not read back (STA-1652) in either figure. The round
+made setup worse by 0.26 ns and raised the slew misses from 33
+to 213, because the router moved wires far beyond the changed nets. With
+run 13's full reroute this is the second ECO round that lost slack, so the
+ECO stage stays out of the chain to GDS.
+
 Not checked here
 ----------------
 
