@@ -122,11 +122,11 @@ at the west and east edges (0.80 by 0.30 um) and on met2 at the south edge
 (0.28 by 2.00 um). The north edge has no pin. The tables below are generated
 from the hand-off abstract by ``doc/pin_table.py``::
 
-    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run r10 --update doc/integration.rst
+    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.0" --update doc/integration.rst
 
 .. pin tables begin
 
-.. list-table:: Signal pins, from the abstract of run r10
+.. list-table:: Signal pins, from the abstract of release 1.0
    :header-rows: 1
 
    * - Side
@@ -290,7 +290,7 @@ from the hand-off abstract by ``doc/pin_table.py``::
      - met2
      - x 1446.01
 
-.. list-table:: Supply pins, from the abstract of run r10
+.. list-table:: Supply pins, from the abstract of release 1.0
    :header-rows: 1
 
    * - Net

@@ -66,7 +66,7 @@ def signal_table(width, height, pins, run):
         rows.append((SIDES.index(side), positions[0], [side, f"``{label}``", DIRECTIONS[direction], layer, place]))
     rows.sort()
     header = ["Side", "Pins", "Direction", "Layer", "Position of the pin centres (um)"]
-    return list_table(f"Signal pins, from the abstract of run {run}", header, [row for _, _, row in rows])
+    return list_table(f"Signal pins, from the abstract of {run}", header, [row for _, _, row in rows])
 
 
 def supply_table(width, height, pins, run):
@@ -89,7 +89,7 @@ def supply_table(width, height, pins, run):
             rows.append([name, side, ", ".join(layers),
                          f"{len(shapes)} shapes of {length:.1f} by {strap:.2f}, y {shapes[0][2]:.2f} to {shapes[-1][2]:.2f} every {pitch:.1f}"])
     header = ["Net", "Side", "Layer", "Shapes (um)"]
-    return list_table(f"Supply pins, from the abstract of run {run}", header, rows)
+    return list_table(f"Supply pins, from the abstract of {run}", header, rows)
 
 
 def list_table(title, header, rows):
@@ -103,7 +103,7 @@ def list_table(title, header, rows):
 def main():
     parser = argparse.ArgumentParser(description="write the pin tables of the integration notes")
     parser.add_argument("lef", help="abstract LEF of the hand-off")
-    parser.add_argument("--run", required=True, help="run the abstract comes from, such as r10")
+    parser.add_argument("--run", required=True, help="run or release the abstract comes from, as the captions name it ('run r10', 'release 1.0')")
     parser.add_argument("--update", help="document whose tables are replaced between the markers")
     arguments = parser.parse_args()
 
