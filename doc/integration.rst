@@ -10,9 +10,9 @@ given in the interface specification, and the inside of the block in the
 specification.
 
 Every figure that comes from a run of the flow is collected in the two
-tables of section Figures of run r10, and the pin tables are generated from
-that run's abstract. The block is not signed off (section What is not
-signed off), so these figures will change with the release run.
+tables of section Figures of release 1.0, and the pin tables are generated
+from the abstract of that release. Release 1.0 is not signed off. Its open
+items are listed in section What is not signed off.
 
 Views
 -----
@@ -20,7 +20,7 @@ Views
 ``make handoff`` writes the views into the ``handoff`` folder of the flow
 build, ``build/flow/lock_manager/handoff/`` by default. It reads the database
 and parasitics of the finish stage and does not run the flow, so
-``make handoff FLOW_DIR=build/flow/r10n`` also works on a copied run folder.
+``make handoff FLOW_DIR=build/flow/saved`` also works on a copied run folder.
 ``make signoff`` runs it after the finish stage.
 
 .. list-table::
@@ -79,7 +79,8 @@ becomes 5.0 ns plus the late clock arrival at the reference register.
 We checked the conversion by timing. The read-back times the netlist with the
 hand-off SDC and SPEF in plain OpenSTA. The worst setup and hold slack of each
 port, for rising and falling data, must equal the slack that the project SDC
-gives in the hand-off session within 1 ps (table Figures of run r10, other).
+gives in the hand-off session within 1 ps (table Figures of release 1.0,
+other).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -109,7 +110,7 @@ Three points matter when the models are used at chip level:
 - A model has one clock-to-output delay, the late one, which OpenSTA also
   uses for hold. Hold at a receiver of the block outputs must be checked
   with the netlist and SPEF, or against the output hold slacks in table
-  Figures of run r10 (timing).
+  Figures of release 1.0 (timing).
 - Time the models with propagated clocks. With ideal clocks OpenSTA takes
   the clock-tree delay inside the block out of the arcs of the model.
 
@@ -117,10 +118,12 @@ Placement and routing
 ---------------------
 
 The block is a rectangle with its origin at the lower left corner. Its
-outline is in table Figures of run r10 (other). The signal pins are on met3
-at the west and east edges (0.80 by 0.30 um) and on met2 at the south edge
-(0.28 by 2.00 um). The north edge has no pin. The tables below are generated
-from the hand-off abstract by ``doc/pin_table.py``::
+outline is in table Figures of release 1.0 (other). The signal pins are on
+met3 at the west and east edges (0.80 by 0.30 um) and on met2 at the south
+edge (0.14 by 0.485 um). The clock pins are larger, 2.00 by 0.60 um for
+``lk_clk`` and 0.28 by 2.00 um for ``hclk``. The north edge has no pin. The
+tables below are generated from the hand-off abstract by
+``doc/pin_table.py``::
 
     python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.0" --update doc/integration.rst
 
@@ -364,7 +367,7 @@ Clocks
 Each clock has a separate tree inside the block, which the flow builds and
 balances itself (specification, section Clock trees). The insertion delay from
 each clock pin to the registers and SRAM clock pins, at each corner, is in
-table Figures of run r10 (timing). The clock tree of the chip should bring
+table Figures of release 1.0 (timing). The clock tree of the chip should bring
 each clock to the block pin early by the insertion delay of the block, so that
 the registers of the block are clocked together with those of its neighbours.
 
@@ -479,7 +482,7 @@ cycle in every bank, for 256 ``lk_clk`` cycles. ``acq_ready`` and
 ``rel_ready`` stay low until the clear is done. With the two synchronizer
 stages and the ready flop, ``acq_ready`` is first high in ``lk_clk`` cycle
 259 after the reset pin rises, which the gate-level four-state simulation
-of each run shows (table Figures of run r10, other). With ``hresetn`` high,
+of each run shows (table Figures of release 1.0, other). With ``hresetn`` high,
 a ``CTRL`` value written while the lock domain is in reset is in force when
 the clear ends. In scan mode both synchronizers are bypassed, and the
 tester drives the resets directly.
@@ -539,7 +542,7 @@ The IR drop is static, with each rail fed from its 130 met5 pin shapes as
 ideal sources. The limit of 3% of 1.8 V (54 mV) per rail holds for the sum of
 the drop in the chip up to the pins of the block and the drop inside the
 block. The chip grid may therefore drop at most 54 mV less the figure of the
-block at its pins (table Figures of run r10, other).
+block at its pins (table Figures of release 1.0, other).
 
 Grade
 -----
@@ -600,14 +603,15 @@ the 1.0 ns data limit (``[[timing.macro_pin]]`` in
 takes no pins (STA-0100). An integrator who reads the view of the kit
 unchanged will see those pins reported over their limit.
 
-Figures of run r10
-------------------
+Figures of release 1.0
+----------------------
 
-All figures below come from run r10 (``runs/r10_new_tree.rst``): its whole
-sign-off run, its own checks, and the hand-off of its copied folder
-``build/flow/r10n``. Corners are ss, tt and ff in that order.
+Release 1.0 is run r16, ``make signoff`` in a clean clone of commit
+2f6437d, which built every stage from synthesis on. All figures below come
+from that run, namely its hand-off views and their read-back, its whole
+sign-off run and its own checks. Corners are ss, tt and ff in that order.
 
-.. list-table:: Figures of run r10, timing
+.. list-table:: Figures of release 1.0, timing
    :header-rows: 1
 
    * - Figure
@@ -616,97 +620,111 @@ sign-off run, its own checks, and the hand-off of its copied folder
      - ff_n40C_1v95
      - Source
    * - ``lk_clk`` insertion, late (min, mean, max)
-     - 2.754, 2.962, 3.346 ns
-     - 1.514, 1.620, 1.798 ns
-     - 1.045, 1.114, 1.229 ns
+     - 2.911, 3.178, 3.315 ns
+     - 1.570, 1.704, 1.766 ns
+     - 1.055, 1.166, 1.210 ns
      - ``make clock-skew``
    * - ``lk_clk`` insertion, early (min, mean, max)
-     - 2.328, 2.502, 2.824 ns
-     - 1.370, 1.465, 1.627 ns
-     - 0.946, 1.008, 1.112 ns
+     - 2.461, 2.682, 2.796 ns
+     - 1.420, 1.541, 1.598 ns
+     - 0.954, 1.055, 1.095 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, late (min, mean, max)
-     - 0.873, 0.962, 1.068 ns
-     - 0.472, 0.502, 0.537 ns
-     - 0.325, 0.340, 0.356 ns
+     - 1.185, 1.212, 1.241 ns
+     - 0.624, 0.638, 0.651 ns
+     - 0.415, 0.431, 0.445 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, early (min, mean, max)
-     - 0.746, 0.821, 0.910 ns
-     - 0.427, 0.454, 0.486 ns
-     - 0.294, 0.307, 0.322 ns
+     - 1.007, 1.029, 1.054 ns
+     - 0.565, 0.578, 0.589 ns
+     - 0.376, 0.390, 0.402 ns
      - ``make clock-skew``
    * - skew, late arrivals (``lk_clk``, ``hclk``)
-     - 0.591, 0.195 ns
-     - 0.284, 0.065 ns
-     - 0.184, 0.031 ns
+     - 0.404, 0.056 ns
+     - 0.196, 0.027 ns
+     - 0.156, 0.029 ns
      - ``make clock-skew``
    * - mean clock arrival, the budgets' origin (``lk_clk``, ``hclk``)
-     - 2.735, 0.892 ns
-     - 1.545, 0.478 ns
-     - 1.064, 0.324 ns
+     - 2.934, 1.121 ns
+     - 1.626, 0.608 ns
+     - 1.114, 0.411 ns
      - sign-off
    * - port registers' largest distance from the mean (``lk_clk``, ``hclk``)
-     - 0.346, 0.097 ns
-     - 0.147, 0.033 ns
-     - 0.080, 0.015 ns
+     - 0.106, 0.027 ns
+     - 0.072, 0.013 ns
+     - 0.070, 0.015 ns
      - sign-off
    * - setup, ``func`` (worst, endpoints missing)
-     - -1.470 ns, 272 of 9385, TNS -181 ns
-     - +2.852 ns
-     - +3.975 ns
+     - -0.126 ns, 5 of 9385, TNS -0.186 ns
+     - +3.010 ns
+     - +3.930 ns
      - sign-off
    * - hold and removal, ``func``
-     - +0.143 ns
-     - +0.136 ns
-     - +0.091 ns
+     - +0.310 ns
+     - +0.183 ns
+     - +0.095 ns
      - sign-off
    * - setup and hold, ``shift``
-     - +5.524, +0.388 ns
-     - +9.061, +0.184 ns
-     - +10.215, +0.098 ns
+     - +4.891, +0.310 ns
+     - +8.706, +0.183 ns
+     - +10.193, +0.095 ns
+     - sign-off
+   * - data transition over 1.0 ns, both modes (pins, worst)
+     - 5 pins, 1.128 ns
+     - none, worst 0.283 ns
+     - none, worst 0.204 ns
+     - sign-off
+   * - capacitance over the cells' limits, both modes
+     - none
+     - none
+     - none
      - sign-off
    * - port slacks, setup and hold: ``acq_*``, ``rel_*`` inputs
-     - -0.141, +0.342 ns
-     - +3.663, +0.271 ns
-     - +5.020, +0.124 ns
+     - -0.078, +0.270 ns
+     - +3.905, +0.174 ns
+     - +5.109, +0.103 ns
      - hand-off
    * - ``acq_ready``, ``rel_ready``
-     - +4.615, +1.718 ns
-     - +5.962, +0.819 ns
-     - +6.396, +0.511 ns
+     - +4.421, +2.026 ns
+     - +5.775, +1.081 ns
+     - +6.292, +0.637 ns
      - hand-off
    * - ``gnt_ready``
-     - -0.336, +0.695 ns
-     - +2.851, +0.456 ns
-     - +4.044, +0.255 ns
+     - +0.411, +0.934 ns
+     - +3.330, +0.562 ns
+     - +4.260, +0.370 ns
      - hand-off
    * - ``gnt_valid``, ``gnt_tag``
-     - +3.021, +1.649 ns
-     - +4.535, +0.785 ns
-     - +5.008, +0.498 ns
+     - +3.532, +1.658 ns
+     - +4.734, +0.856 ns
+     - +5.179, +0.498 ns
      - hand-off
    * - AHB-Lite inputs
-     - +5.624, +0.383 ns
-     - +8.179, +0.182 ns
-     - +8.999, +0.097 ns
+     - +5.437, +0.395 ns
+     - +8.046, +0.194 ns
+     - +8.901, +0.098 ns
      - hand-off
    * - AHB-Lite outputs
-     - +8.795, +0.914 ns
-     - +9.688, +0.431 ns
-     - +9.958, +0.249 ns
+     - +8.878, +0.888 ns
+     - +9.723, +0.393 ns
+     - +9.988, +0.220 ns
      - hand-off
    * - ``scan_in``, ``scan_out`` (``func``)
-     - +4.046, +0.356 ns
-     - +5.639, +0.332 ns
-     - +6.149, +0.193 ns
+     - +3.501, +0.312 ns
+     - +5.342, +0.184 ns
+     - +6.016, +0.096 ns
      - hand-off
 
 The insertion delays are measured from the clock pin with the SDC's
 ``buf_4`` driver and the grade's derates. The port slacks are those of the
 hand-off sessions, on the finish stage's parasitics, in the functional mode.
-The sign-off figures come from its own extraction.
+The AHB-Lite inputs leave out ``htrans[0]`` and ``hwdata[31:2]``, which the
+block does not read. The sign-off figures come from its own extraction, so
+they differ slightly from the hand-off's. For example, the worst west input
+path (from ``acq_stripe[5]``) has -0.078 ns in the hand-off session and
+-0.126 ns in sign-off.
 
-.. list-table:: Figures of run r10, other
+.. list-table:: Figures of release 1.0, other
    :header-rows: 1
 
    * - Figure
@@ -716,24 +734,25 @@ The sign-off figures come from its own extraction.
      - 2865.80 by 1792.48 um (5.137 mm2)
      - abstract
    * - power at tt, ``workload`` activity
-     - 115.0 mW: SRAMs 83.7, sequential 15.7, clock 10.2, combinational
-       5.4 (leakage 0.11 of these)
+     - 122.0 mW: SRAMs 83.7, sequential 15.9, clock 13.3, combinational
+       9.1 (leakage 0.11 of these)
      - sign-off
    * - static IR drop
-     - ``VDD`` 0.332% (5.98 mV), ``VSS`` 0.325% (5.84 mV), both at the
+     - ``VDD`` 0.345% (6.21 mV), ``VSS`` 0.341% (6.13 mV), both at the
        waiter SRAMs
      - sign-off
    * - drop left to the chip at the block's pins
-     - ``VDD`` 48.0 mV, ``VSS`` 48.2 mV
+     - ``VDD`` 47.8 mV, ``VSS`` 47.9 mV
      - 54 mV less the above
    * - clock-pin slew at tt
-     - 192.98 ps, 2622 of 4446 pins over 150 ps
+     - 128.78 ps, no pin of 4446 over 150 ps
      - sign-off
    * - antenna
-     - 43 nets over the ratio
+     - no net over the ratio
      - sign-off
    * - clock trunks off met3 and met4
-     - 160 exceptions on 80 nets, met1 and met2 stretches of 5 to 95 um
+     - 327 exceptions on 263 of 350 nets: 319 stretches of 5 to 111 um at
+       pins and 8 of 3 to 17 um away from any pin
      - ``clock_nets.txt``
    * - scan shift
      - 8 chains, 1,314 shifts, 6,066 bits compared, no mismatch
@@ -749,20 +768,41 @@ The sign-off figures come from its own extraction.
 What is not signed off
 ----------------------
 
-Run r10's whole sign-off ended OPEN, with 26 groups passed, and the hand-off
-views of that run carry the following misses (``signoff/pending``).
+The sign-off run of release 1.0 and its own checks ended with these lines::
 
-- Setup at ss in the functional mode misses (table Figures of run r10,
-  timing). The worst paths are in the decide stage inside the block, but
-  the misses include the port paths from the west inputs and from
-  ``gnt_ready``, so the west and east budgets are not met at ss either.
-  Setup at tt and ff, hold at every corner and the shift mode are met.
-- Clock-pin slew at tt is above the 150 ps limit.
-- Antenna nets remain after routing.
-- Parts of the clock trunks leave met3 and met4 for more than the pin
-  access allows (``clock_nets.txt``).
+    FAIL  electrical   17 of 25 items passed, 286 s
+    OPEN  slack        44 of 45 items passed, 288 s
+    SIGNOFF FAIL lock_manager (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    clock_nets: FAIL 350 clock nets above the leaf level, 327 exceptions on 263 nets
+    own checks failed: clock-nets
+
+Release 1.0 is handed off with the following open items.
+
+- Setup at ss in the functional mode misses by 0.126 ns on 5 of 9385
+  endpoints (TNS -0.186 ns). The two worst paths run from the west input
+  ``acq_stripe[5]`` into the issue stage (-0.126 and -0.052 ns), so the west
+  budget is not met at ss on that pin. The other three start at the
+  waiter's context SRAM and miss by 4 ps at most, on the SRAM's
+  typical-only view (section SRAM models). Setup at tt and ff, hold at
+  every corner and the shift mode are met.
+- Data transition at ss is over the 1.0 ns limit on 5 pins, at most
+  1.128 ns. All five are on the ``scan_mode`` net, which runs from its
+  pin to the bypass multiplexers of the two reset synchronizers and two
+  antenna diodes. Both modes hold ``scan_mode`` constant by case analysis,
+  so no timed path runs through these pins. No pin is over at tt or ff.
+- The electrical group also fails on six rows of ``signoff/pending`` that
+  no longer have a miss under them (capacitance at ss and transition at tt
+  and ff, each in both modes). These misses of earlier runs are gone in
+  this release, and sign-off asks for the rows to be removed.
+- 263 of the 350 clock nets above the leaf level leave met3 and met4 where
+  the trunk rule does not allow it (327 exceptions in ``clock_nets.txt``).
+  319 are met1 and met2 stretches at a pin, 5 to 111 um long against the
+  5 um of pin access, and 8 lie away from any pin.
 - Every figure that involves an SRAM is an estimate (section SRAM models).
 - The power misses glitch power, and the SRAM power is an estimate.
 - Capture in scan mode is not constrained (section Test).
 
-DRC, LVS, routing, IR drop and hold are clean on run r10.
+DRC, LVS, routing, antennas, IR drop, hold, the clock-pin slew at tt and the
+port registers' clock arrival are clean on release 1.0. The own checks of
+clock insertion and skew (every corner), scan shift, four-state reset and
+derates (ss and ff) pass.
