@@ -171,3 +171,13 @@ sign-off run recorded.
      - not run
      - 5.039
      - not counted
+   * - release_1_0 (r16)
+     - 2f6437d
+     - ``make signoff`` in a clean clone, SIGNOFF FAIL (stale pending rows and 5 slew pins in electrical, setup open); own checks fail on the clock-net report only
+     - -0.126
+     - -0.186
+     - +0.095
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.039
+     - 22,031 and 5,114 diodes

@@ -6,55 +6,87 @@ it covers before its parity update, gets a grant when all of them are held,
 and releases them afterwards. Contending writers wait in first-in first-out
 chains per stripe. The block is closed on sky130hd at the long-life grade, at
 80 MHz (`lk_clk`), with an AHB-Lite register block on a 50 MHz fabric clock
-(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. The block
-is not signed off: the last whole run (run r14) gives SIGNOFF OPEN, with
-setup at the slow corner and slew on 33 pins open, and two of the
-project's own checks fail (the clock skew at the slow corner and the
-clock-net report).
+(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.0
+is not signed off: its `make signoff` run (run r16) gives SIGNOFF FAIL,
+with setup at the slow corner missing by 0.126 ns on 5 endpoints, slew over
+the limit on the 5 pins of the `scan_mode` net, and six rows of
+`signoff/pending` that no longer had a miss under them. The clock-net
+report, one of the project's own checks, also fails.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows the routed block of run r14: SRAMs in grey, the lock core
-in blue, the banks' read registers in green, the waiter unit in orange, the
-register block in red and clock cells in black.
+The picture shows the routed block of release 1.0: SRAMs in grey, the lock
+core in blue, the banks' read registers in green, the waiter unit in orange,
+the register block in red and clock cells in black. It is drawn by
+`make picture-routed` from the final database.
 
 ## Targets and results
 
-`make signoff` in a clean clone with an empty build folder reaches GDS, the
-hand-off views and the whole sign-off run. On run r14 (commit 4723614, whose
-flow up to the routed database is that of b414a32; see `runs/r14_make_signoff.rst`)
-it gives
+Release 1.0 is `make signoff`, run as the single target in a clean clone of
+commit 2f6437d with an empty build folder (run r16, `runs/release_1_0.rst`).
+It built every stage to GDS, the hand-off views and their read-back, the
+whole sign-off run and the own checks in 143 minutes, and ended with
 
-    SIGNOFF OPEN lock_manager (not signed off): 27 passed; open: slack, electrical
+    SIGNOFF FAIL lock_manager (not signed off): 27 passed; failed: electrical; open: slack
 
-and the own checks fail on the clock-net report and the clock skew at ss.
-Every miss is listed in `signoff/pending` with its figure and cause, and
-`runs/` records the runs. SRAM timing rests on the kit's typical-only views,
-so every slack that involves a macro is an estimate.
+The electrical group failed on six pending rows left from run r14, whose
+misses this release no longer has. Its other misses (5 slew pins at ss)
+were on the pending list. With `signoff/pending` brought up to date
+(commit ea80653), the same outputs judged again with
+`--only electrical,slack` give OPEN for both groups (SIGNOFF PARTIAL, as
+for any `--only` run). Every miss is listed in
+`signoff/pending` with its figure and cause, and `runs/` records the runs.
+SRAM timing rests on the kit's typical-only views, so every slack that
+involves a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | -0.545 ns, 19 of 9385 endpoints, TNS -2.09 ns (a miss) | r14 sign-off |
-| Setup at tt and ff, and in shift mode | slack at least 0 | met | r14 sign-off |
-| Hold at every corner, both modes | slack at least 0 | met (worst +0.092 ns) | r14 sign-off |
-| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r14 sign-off and CI |
-| Requests accepted per cycle, collision-free | 1.0 | 1.0 | bench `workload`, r14 sign-off and CI |
-| Max transition on data | 1.0 ns | 33 pins over at ss, worst 2.531 ns; 10 at tt, 1 at ff (a miss) | r14 sign-off |
-| Max capacitance | the cells' limits | 1 pin over at ss, 116.1 fF against 115.4 fF (a miss) | r14 sign-off |
-| Clock-pin slew at tt (sign-off) | at most 150 ps | met | r14 sign-off |
-| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met | r14 sign-off |
-| Clock insertion delay, every sink | at most 3.5 ns | `lk_clk` late arrival 3.155 to 4.057 ns at ss (a miss), at most 2.204 ns at tt and 1.506 ns at ff; `hclk` at most 0.652 ns at tt | r14, `make clock-skew` |
-| Clock skew, every sink | at most 0.6 ns | `lk_clk` 0.902 ns at ss (a miss), 0.504 ns at tt, 0.337 ns at ff; `hclk` 0.043 ns at tt | r14, `make clock-skew` |
-| Clock trunks on met3 and met4, double width and spacing | no exception | 390 exceptions on 322 of 424 nets, mostly met1 and met2 stretches just over 5 um at pins (a miss) | r14, `make clock-nets` |
-| Static IR drop | within 3% per rail | 0.35% on VDD, 0.34% on VSS | r14 sign-off |
-| Routing | clean | clean | r14 sign-off |
-| Antennas | clean | clean | r14 sign-off |
-| DRC, LVS | clean | clean | r14 sign-off |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2865.80 x 1792.48 um (5.137 mm2), 1.599:1, 45.93% at the floorplan | r14 |
-| Cells as placed | about 36,000 | 22,148 cells and 4,350 antenna diodes, 36,973 taps aside (see Status) | r14 |
-| Scan | full scan, eight chains | 4,446 scan flops, 7 x 625 on `lk_clk` and 71 on `hclk`, shifted clean | r14, `make scan-shift` |
-| Coverage | 90% of lines and branches | 100% of 817 lines, 100% of 304 branches | r14 sign-off and CI |
-| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r14 sign-off and CI |
+| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | -0.126 ns, 5 of 9385 endpoints, TNS -0.186 ns (a miss) | r16 sign-off |
+| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.010 ns at tt) | r16 sign-off |
+| Hold at every corner, both modes | slack at least 0 | met (worst +0.095 ns at ff) | r16 sign-off |
+| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r16 sign-off and CI |
+| Requests accepted per cycle, collision-free | 1.0 | 1.0 | bench `workload`, r16 sign-off and CI |
+| Max transition on data | 1.0 ns | 5 pins over at ss, worst 1.128 ns, all on the `scan_mode` net (a miss); none at tt or ff | r16 sign-off |
+| Max capacitance | the cells' limits | met | r16 sign-off |
+| Clock-pin slew at tt (sign-off) | at most 150 ps | met (128.8 ps) | r16 sign-off |
+| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.106 ns at ss) | r16 sign-off |
+| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 2.911 to 3.315 ns at ss, at most 1.766 ns at tt and 1.210 ns at ff; `hclk` at most 1.241 ns at ss | r16, `make clock-skew` |
+| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.404 ns at ss, 0.196 ns at tt, 0.156 ns at ff; `hclk` 0.056 ns at ss | r16, `make clock-skew` |
+| Clock trunks on met3 and met4, double width and spacing | no exception | 327 exceptions on 263 of 350 nets, 319 of them met1 and met2 stretches of 5 to 111 um at pins (a miss) | r16, `make clock-nets` |
+| Static IR drop | within 3% per rail | 0.345% on VDD, 0.341% on VSS | r16 sign-off |
+| Power at tt, `workload` activity | (no target) | 122.0 mW, of which the SRAMs 83.7 mW (estimate) | r16 sign-off |
+| Routing | clean | clean | r16 sign-off |
+| Antennas | clean | clean | r16 sign-off |
+| DRC, LVS | clean | clean | r16 sign-off |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2865.80 x 1792.48 um (5.137 mm2), 1.599:1, 45.93% at the floorplan | r16 |
+| Cells as placed | about 36,000 | 22,031 cells and 5,114 antenna diodes, 36,973 taps aside (see Status) | r16 |
+| Scan | full scan, eight chains | 4,446 scan flops, 7 x 625 on `lk_clk` and 71 on `hclk`, shifted clean | r16, `make scan-shift` |
+| Coverage | 90% of lines and branches | 100% of 817 lines, 100% of 304 branches | r16 sign-off and CI |
+| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r16 sign-off and CI |
+
+## Release 1.0
+
+Closed at 1.0: the clock trees meet insertion and skew at every corner and
+the clock-pin slew at tt, antennas, routing, DRC, LVS, IR drop, hold at
+every corner, capacitance, and slew at tt and ff. The hand-off views are
+built by `make handoff` and read back (13 of 13 checks), and
+`doc/integration.rst` gives their figures.
+
+Open at 1.0, each in `signoff/pending` with its figure and cause:
+
+- Setup at ss on 5 endpoints. Two run from the `acq_stripe[5]` port through
+  a 1.22 ns hold buffer that the route stage put on the port, and three
+  from the waiter's context SRAM (at most 4 ps, an estimate).
+- Slew at ss on the `scan_mode` net, which runs 1.34 mm from its south pin
+  across the SRAM row to the lock domain's reset bypass. The functional mode
+  holds `scan_mode` by case analysis, so neither the port buffering nor the
+  repair treats the net. A buffer at the port, placed by the flow, is the
+  next step.
+- The clock-net report: pin-access stretches on met1 and met2 longer than
+  the 5 um that the specification allows at a pin, most of them on the
+  nets from the matching's delay cells to their leaves.
+- The cell count, below the plan's 36,000 because the function needs no
+  more (see `doc/plan.rst`, section Sizes and margins).
 
 ## Status
 
@@ -63,24 +95,23 @@ so every slack that involves a macro is an estimate.
   message.
 - The clock trees are the flow's own design (see `doc/plan.rst`, section
   Clock trees): a binary tree of inverters over branches and leaves, with a
-  delay cell in front of each early leaf. They meet the clock-pin slew at
-  tt and the insertion and skew limits at tt and ff on run r14, but not at
-  ss, where the routed tree came out up to 0.48 ns later than its placement
-  estimate.
-- Open: setup at ss in the decide stage (-0.545 ns, from -1.470 in run
-  r10); slew on long nets that the router ran on met1; the clock insertion
-  and skew at ss; the trunks' met1 and met2 stretches at pins. The ECO stage
-  extracts its own parasitics, but on run 13 its repair and full reroute
-  left setup at -0.980 ns, so it is not part of the chain to GDS.
-- The hand-off views (`make handoff`) are built and read back on run r14.
-  `doc/integration.rst` still gives run r10's figures.
+  delay cell in front of each early leaf. The leaves are matched on global
+  routes.
+- The ECO stage (`make flow-eco`) extracts its own parasitics, but its
+  rounds lost slack on runs r13 and r15 (full and incremental reroute), so
+  it is not part of the chain to GDS.
 - Sign-off's SDC cannot hold the SRAM inputs to 0.5 ns: OpenSTA's
   `set_max_transition` takes no pins (STA-0100). The flow holds them to
   0.5 ns through its run-time copy of the SRAM view, and sign-off to the
   SDC's 1.0 ns.
-- The cell count is below the plan's 36,000, because the function needs no
-  more (see `doc/plan.rst`, section Sizes and margins). It is listed in
-  `signoff/pending`.
+- The global router writes a congestion report into the working folder,
+  under a file name made of `repair_design`'s option names, when an
+  incremental route during the clock or route stage ends with overflow.
+  The file is not part of the project.
+- Test inputs: the project keeps no input files for its tests. The
+  testbench builds its stimulus in SystemVerilog (`tb/`), and each
+  self-test writes its broken inputs under `build/` when it runs, so there
+  is no `tests/cases/` or `tests/fixtures/` folder.
 
 ## Building
 
