@@ -72,17 +72,9 @@ foreach chain [scan::stitch $scan_chains $band *.stage1* $scan_enable] {
 }
 
 # Every port that switches gets a buffer of its own beside its pin, the
-# scan ports included.
+# scan ports included. Scan enable and scan mode are held by case analysis
+# and are left alone.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-
-# buffer_ports leaves out the inputs held by case analysis, and the repairs
-# never buffer a net that a port drives. The scan_mode net runs from its
-# south pin across the SRAM row to the lock domain's reset bypass, and in
-# run r16 its 1.34 mm reached 1.128 ns at ss, so it gets a port buffer too.
-set scan_mode_pin [[[ord::get_db_block] findBTerm scan_mode] getBBox]
-insert_buffer -net scan_mode -buffer_cell $port_buffer -buffer_name scan_mode_input -net_name scan_mode_input_net \
-    -location [list [expr {([$scan_mode_pin xMin] + [$scan_mode_pin xMax]) / 2.0 / $dbu}] \
-        [expr {([$scan_mode_pin yMin] + [$scan_mode_pin yMax]) / 2.0 / $dbu}]]
 
 # SRAM inputs get a buffer of their own beside the pin when their driver
 # is elsewhere. Most of the write-port pins face the outer strips while their
