@@ -181,3 +181,13 @@ sign-off run recorded.
      - 0 (DRC and router); 0 antenna nets
      - 5.039
      - 22,031 and 5,114 diodes
+   * - r17_scan_mode_buffer
+     - 5f0a4d1 (reverted)
+     - finish stage; sign-off electrical and slack groups only
+     - -0.517
+     - -11.79
+     - +0.056
+     - 0
+     - not run
+     - 5.039
+     - not counted
