@@ -17,8 +17,10 @@ repair treated its net, and the net stayed one wire across the SRAM row::
     route: electrical repair round 3, 3 slew and capacitance misses
     fail slew/func/ss_100C_1v60: 3 pins over; worst _19964_/S 1.252 ns (at most 1), _19991_/S 1.239 ns (at most 1)
 
-The functional mode holds ``scan_mode`` by case analysis, and the repair
-leaves nets at a constant alone whatever drives them. The net needs
+The three misses stood through all three rounds, so the repair did not
+touch the net although a cell now drives it. The functional mode holds
+``scan_mode`` by case analysis, and we take it that the repair leaves a net
+at a constant alone (not confirmed in the tool's source). The net needs
 buffers along its length placed by the flow itself (``flow::repair_net``,
 as the scan enable gets, or a buffer at the channel), which was not tried.
 

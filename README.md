@@ -81,8 +81,9 @@ Open at 1.0, each in `signoff/pending` with its figure and cause:
   across the SRAM row to the lock domain's reset bypass. The functional mode
   holds `scan_mode` by case analysis, so neither the port buffering nor the
   repair treats the net. A port buffer alone did not help (run r17, since
-  reverted), because the repairs leave a net at a constant alone, so the
-  net needs buffers placed by the flow along its length.
+  reverted): the repairs did not treat the net even with a cell driving
+  it, apparently because it is held at a constant, so the net needs
+  buffers placed by the flow along its length.
 - The clock-net report: pin-access stretches on met1 and met2 longer than
   the 5 um that the specification allows at a pin, most of them on the
   nets from the matching's delay cells to their leaves.
