@@ -76,7 +76,9 @@ Open at 1.0, each in `signoff/pending` with its figure and cause:
 
 - Setup at ss on 5 endpoints. Two run from the `acq_stripe[5]` port through
   a 1.22 ns hold buffer that the route stage put on the port, and three
-  from the waiter's context SRAM (at most 4 ps, an estimate).
+  from the waiter's context SRAM (at most 4 ps, an estimate). The decide
+  stage passes here with little margin: in run r17 one added buffer at the
+  south edge moved the placement enough to put it back at -0.517 ns.
 - Slew at ss on the `scan_mode` net, which runs 1.34 mm from its south pin
   across the SRAM row to the lock domain's reset bypass. The functional mode
   holds `scan_mode` by case analysis, so neither the port buffering nor the
