@@ -56,11 +56,16 @@ puts "clock: [assign_trunk_rule $rule] trunk nets take $rule"
 # Port budgets now count from the placed tree's mean arrival.
 flow::constrain
 estimate_parasitics -placement
-# Setup is repaired here with the margin that global routing later costs
-# (up to 2.4 ns at the slow corner), since repair after routing is too slow.
+# Setup is repaired here with a margin for what global routing later costs,
+# and again on the global routes in the route stage.
 set routing_margin 1.0
 repair_timing -setup -setup_margin $routing_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers keep the same margin. Without it the repair put a 1.2 ns
+# delay cell on the acq_stripe[5] pin, ahead of the whole fanout, where the
+# setup path through the stripe adder then missed by 0.126 ns after routing
+# (run r16). With the margin it goes on the short branch instead.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $routing_margin
 
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement

@@ -76,6 +76,16 @@ foreach chain [scan::stitch $scan_chains $band *.stage1* $scan_enable] {
 # and are left alone.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# No repair treats a net held by case analysis, and scan_mode runs from its
+# south pin round the waiter links SRAM to the lock domain's reset bypass
+# (1.34 mm in run r16, 1.128 ns at ss behind the port's buf_4 drive, and
+# 1.252 ns in run r17 behind a buf_4 of its own). A buf_16 beside the pin
+# drives that length within the 1.0 ns limit.
+set scan_mode_pin [[[ord::get_db_block] findBTerm scan_mode] getBBox]
+insert_buffer -net scan_mode -buffer_cell $scan_mode_buffer -buffer_name scan_mode_input -net_name scan_mode_input_net \
+    -location [list [expr {([$scan_mode_pin xMin] + [$scan_mode_pin xMax]) / 2.0 / $dbu}] \
+        [expr {([$scan_mode_pin yMin] + [$scan_mode_pin yMax]) / 2.0 / $dbu}]]
+
 # SRAM inputs get a buffer of their own beside the pin when their driver
 # is elsewhere. Most of the write-port pins face the outer strips while their
 # logic sits in the spine, and the wire around the macro (up to 650 um of met4

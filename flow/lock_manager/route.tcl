@@ -16,15 +16,20 @@ estimate_parasitics -global_routing
 flow::report_timing_summary 5_global_route
 write_db $build_dir/5_global_route.odb
 
-# Electrical and hold repair on the routed estimate, then route again from
-# scratch. Setup repair here made no progress in fifteen minutes, with or
-# without the router following each change, so setup is closed by the
-# margin given at placement and in the ECO round.
+# Electrical, setup and hold repair on the routed estimate, then route
+# again from scratch.
 # Repaired without a margin, the macros' inputs still reached 1.7 ns of
 # slew after routing (limit 1.0), once the diodes and the second global
 # route were in. With a 30% margin the diodes' own pins still saw up to
 # 1.8 ns on 960 pins (run r07), so slew is repaired with a 50% margin.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# Global routes cost the decide stage and the SRAM read paths up to 0.5 ns
+# against the placement estimate (run r16: -0.45 ns on 128 endpoints), and
+# the placement repair cannot see that. On run r16's routes this repair took
+# 41 s and left -0.10 ns. The margin covers the spread between the global
+# routes and the router's wires.
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
@@ -57,6 +62,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 global_connect
 check_placement -verbose
+estimate_parasitics -global_routing
+flow::report_timing_summary 5_route_estimate
 
 # Fill and decap cells go in before detailed routing, since cells added to a
 # routed block can break spacing to its wires.

@@ -134,8 +134,10 @@ set scan_row_band 100.0
 # Placement and repair
 set place_density 0.60
 set port_buffer sky130_fd_sc_hd__buf_4
+set scan_mode_buffer sky130_fd_sc_hd__buf_16
 set setup_margin 0.05
 set hold_margin 0.05
+set route_setup_margin 0.3
 
 # Buffers beside the SRAM inputs. A buf_6 input has 0.495 um2 of gate, eight
 # times an SRAM pin's, so the long wire to it keeps within the antenna ratio.
