@@ -423,3 +423,117 @@ proc tree::add_delay {port leaf cell} {
     $pin connect $net
     return [$pin getInst]
 }
+
+# Each delay cell goes beside its leaf, output against the leaf's input,
+# and both are fixed there. Legalized from the leaf's centre, the delay
+# cells of run r16 landed 5 to 19 um away, and the router joined the two
+# pins on met1 and met2 (180 of the clock-net report's 327 exceptions).
+# The pair takes the nearest span of its row, or of the row above or below,
+# that no fixed cell (a tap, another pair) holds.
+proc tree::abut_delays {port delay_cells} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [$site getWidth]
+    set height [$site getHeight]
+
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    set fixed [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed]} {
+            set box [$inst getBBox]
+            for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+                dict lappend fixed $y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
+    set offsets {}
+    foreach rise [list 0 $height -$height] {
+        for {set shift 0} {$shift <= 20} {incr shift} {
+            lappend offsets [list [expr {$shift * $step}] $rise] [list [expr {-$shift * $step}] $rise]
+        }
+    }
+    set offsets [lsort -command tree::by_distance [lsort -unique $offsets]]
+
+    set abutted 0
+    set skipped 0
+    foreach inst [$block getInsts] {
+        if {![string match clock_${port}_* [$inst getName]] || [[$inst getMaster] getName] ni $delay_cells} {
+            continue
+        }
+        set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} {
+            incr skipped
+            continue
+        }
+        set leaf [[lindex $loads 0] getInst]
+        set box [$leaf getBBox]
+        set delay_width [[$inst getMaster] getWidth]
+        set span [expr {$delay_width + [[$leaf getMaster] getWidth]}]
+        set found {}
+        foreach offset $offsets {
+            lassign $offset dx dy
+            set x [expr {[$box xMin] - $delay_width + $dx}]
+            set y [expr {[$box yMin] + $dy}]
+            set orient [row_orient $rows $x $y [expr {$x + $span}]]
+            if {$orient eq {} || [taken $fixed $y $x [expr {$x + $span}]]} {
+                continue
+            }
+            set found [list $x $y $orient]
+            break
+        }
+        if {$found eq {}} {
+            incr skipped
+            continue
+        }
+        lassign $found x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $leaf setOrient $orient
+        $leaf setLocation [expr {$x + $delay_width}] $y
+        $inst setPlacementStatus FIRM
+        $leaf setPlacementStatus FIRM
+        dict lappend fixed $y [list $x [expr {$x + $span}]]
+        incr abutted
+    }
+    puts "clock: $port delay cells beside their leaves: $abutted, left where they were: $skipped"
+}
+
+proc tree::by_distance {a b} {
+    set da [expr {abs([lindex $a 0]) + 4 * abs([lindex $a 1])}]
+    set db [expr {abs([lindex $b 0]) + 4 * abs([lindex $b 1])}]
+    return [expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}]
+}
+
+# Orientation of the row segment at y that holds x0 to x1, or empty
+proc tree::row_orient {rows x0 y x1} {
+    if {![dict exists $rows $y]} {
+        return {}
+    }
+    foreach segment [dict get $rows $y] {
+        lassign $segment low high orient
+        if {$x0 >= $low && $x1 <= $high} {
+            return $orient
+        }
+    }
+    return {}
+}
+
+# True when a fixed cell holds part of x0 to x1 in the row at y
+proc tree::taken {fixed y x0 x1} {
+    if {![dict exists $fixed $y]} {
+        return 0
+    }
+    foreach span [dict get $fixed $y] {
+        lassign $span low high
+        if {$x0 < $high && $x1 > $low} {
+            return 1
+        }
+    }
+    return 0
+}

@@ -46,6 +46,7 @@ global_route -start_incremental
 set tree::wires global_routing
 foreach port $clock_ports {
     tree::match $port $clock_delay_cells $clock_match_tolerance
+    tree::abut_delays $port $clock_delay_cells
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
