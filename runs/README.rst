@@ -191,3 +191,13 @@ sign-off run recorded.
      - not run
      - 5.039
      - not counted
+   * - r18_release_probes
+     - 2f6437d (databases of r16), scratch scripts
+     - clock stage and global route of r16 read again; setup repair on r16's global routes
+     - -0.10 (global-route estimate, after the repair)
+     - -0.47
+     - not run
+     - 0
+     - not run
+     - 5.039
+     - not counted

@@ -43,7 +43,10 @@ repair_antennas $diode_cell -iterations 8 -ratio_margin $antenna_margin
 # r09 the diodes went in after it, and in run r14 it judged the wires from
 # placement, so 33 pins at ss ended over the 1.0 ns limit on nets that went
 # 3 mm round the SRAM row for 0.5 mm of distance. Rounds go on while the
-# global routes show a miss, three at most.
+# global routes show a miss, three at most. The first round repairs even
+# when nothing misses the limit itself, so that the margins hold: a channel
+# net at 0.85 ns on its global route came out at 1.14 ns in run r19, and a
+# net at 0.99 ns at 1.12 ns in run r20.
 for {set round 1} {$round <= 3} {incr round} {
     # The placement estimate clears the resizer's list of changed nets,
     # which the diodes fill and the global-route estimate leaves standing
@@ -52,9 +55,14 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "route: electrical repair round $round, $misses slew and capacitance misses"
-    if {$misses == 0} {
+    if {$misses == 0 && $round > 1} {
         break
     }
+
+    # The second global route and the diodes took back 0.12 ns of the
+    # setup repair above in run r19, so it is repeated here, ahead of the
+    # electrical repair so that the margins have the last word.
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     global_route -start_incremental
     detailed_placement
