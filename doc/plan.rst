@@ -474,12 +474,16 @@ with all cell delays derated 13.4% late (5% OCV and 8% aging) and the SRAMs,
 which have only a typical view, derated 10% more. The tightest stage is
 decide, which runs from the one-cycle-old window entry through the tag
 compare, the first obstacle and the new entry words into the window. The issue
-stage only chooses among sources whose per-bank stripes were prepared at
-accept.
+stage chooses among sources whose per-bank stripes were prepared at accept,
+except for a replay, whose next stripe is incremented from the replay buffer
+in the issue cycle (that path has over 6 ns of slack at ss).
 
 SRAM read data arrives after the falling edge and is registered at the next
 rising edge beside the macro. That path has half a period (6.25 ns) for the
-output delay of the macro and a short wire. The write stage and the read
+output delay of the macro and a short wire. For this reason the replay
+buffer keeps the waiter context as read, and the 20-bit increment of its
+first stripe follows the buffer. Placed in the half period, the increment
+missed setup at ss by up to 0.1 ns after routing. The write stage and the read
 address each have a full cycle to cross from the centre to the macros.
 
 The port budgets leave 7.5 ns for the acquire and release inputs to reach

@@ -491,7 +491,6 @@ module lm_waiter
         context_t             context_word;
         logic [2:0]           held;
         logic                 retry;
-        logic [STRIPE_BITS-3:0] upper_next;
     } replay_t;
 
     replay_t replay_storage [REPLAY_PLACES];
@@ -507,8 +506,7 @@ module lm_waiter
             replay_storage[1] <= '0;
         end else begin
             if (fetch_busy) begin
-                replay_storage[replay_write_pointer] <= {fetch_slot, fetched_context, fetched_held, fetch_retry,
-                                                         fetched_context.first[STRIPE_BITS-1:2] + 1'b1};
+                replay_storage[replay_write_pointer] <= {fetch_slot, fetched_context, fetched_held, fetch_retry};
                 replay_write_pointer <= !replay_write_pointer;
             end
             if (replay_pop) begin
@@ -523,7 +521,9 @@ module lm_waiter
     assign replay_context = replay_storage[replay_read_pointer].context_word;
     assign replay_held = replay_storage[replay_read_pointer].held;
     assign replay_retry = replay_storage[replay_read_pointer].retry;
-    assign replay_upper_next = replay_storage[replay_read_pointer].upper_next;
+    // The increment follows the register, because the context word arrives
+    // half a cycle after the read and the adder did not fit behind it.
+    assign replay_upper_next = replay_context.first[STRIPE_BITS-1:2] + 1'b1;
 
     // ready-slot buffer
     logic [SLOT_BITS-1:0] slot_storage [SLOT_PLACES];
