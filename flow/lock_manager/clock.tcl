@@ -72,6 +72,22 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
+# The tree cells stay where they are from here on. In run r20 the route
+# stage's legalization moved two of them by 3 to 5 um, and the incremental
+# global route that followed took their trunk 500 um down a channel on met2
+# and 300 um along the south strip on met1.
+set fixed 0
+foreach net [flow::clock_nets] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [flow::is_tree_cell $inst] && [$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus FIRM
+            incr fixed
+        }
+    }
+}
+puts "clock: $fixed more tree cells fixed in place"
+
 global_connect
 estimate_parasitics -placement
 gate::constraints
