@@ -201,3 +201,23 @@ sign-off run recorded.
      - not run
      - 5.039
      - not counted
+   * - r19_route_setup_repair
+     - 9470816
+     - finish stage (clock stage ended with an error after saving, route and finish by hand); sign-off electrical and slack groups
+     - -0.095
+     - -0.357
+     - +0.082
+     - 0
+     - 0 router; 0 antenna nets
+     - 5.039
+     - not counted
+   * - r20_delay_cells_beside_leaves
+     - fa712a5
+     - finish stage; sign-off electrical, slack and clock groups; clock-net report
+     - +0.068
+     - 0
+     - +0.082
+     - 0
+     - 0 router; 0 antenna nets
+     - 5.039
+     - not counted
