@@ -46,13 +46,20 @@ global_route -start_incremental
 set tree::wires global_routing
 foreach port $clock_ports {
     tree::match $port $clock_delay_cells $clock_match_tolerance
-    tree::abut_delays $port $clock_delay_cells
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_skew > $report_dir/4_cts.routed_skew.txt
 report_clock_latency > $report_dir/4_cts.routed_latency.txt
 puts "clock: [assign_trunk_rule $rule] trunk nets take $rule"
+
+# The pairs move after the incremental route is closed. Moved inside it, on
+# the placement of commit 537365c, they stopped the router with GRT-0183
+# (heap underflow in the maze route of a trunk). The route stage routes
+# the trees again from the start.
+foreach port $clock_ports {
+    tree::abut_delays $port $clock_delay_cells
+}
 
 # Port budgets now count from the placed tree's mean arrival.
 flow::constrain
