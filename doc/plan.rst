@@ -551,7 +551,14 @@ chosen from ``clkbuf_1``, ``clkbuf_2`` and the clock delay buffers
 the leaf on the latest register, exceeding it by at most 20 ps. The added
 delay of each cell is measured once, on the earliest leaf. A delay cell drives
 only the buffer input beside it. Its delay hardly depends on its position, and
-the registers keep the edge of the leaf buffer. Run r10 instead replaced the
+the registers keep the edge of the leaf buffer. Once the delays are matched,
+each delay cell is placed against the input side of its leaf, in the nearest
+free span of the leaf's row or the row above or below, so that the two pins
+meet within 2 um, inside the 5 um of pin access that the trunk rule below
+allows. Legalized from the leaf's centre, the pairs of run r16 ended 10.6 um
+apart (median). At the end of the clock stage every tree cell is fixed in
+place, because later legalization moved tree cells by a few microns and the
+incremental global route then took their trunks onto met1 and met2 (run r20). Run r10 instead replaced the
 leaf buffer itself with a slower cell, and the clock pins of those registers
 then rose in up to 193 ps at the typical corner, against the 150 ps limit. Run
 r14 matched on placement estimates, and its routed tree came out 0.42 ns
