@@ -10,9 +10,10 @@ given in the interface specification, and the inside of the block in the
 specification.
 
 Every figure that comes from a run of the flow is collected in the two
-tables of section Figures of release 1.0, and the pin tables are generated
-from the abstract of that release. Release 1.0 is not signed off. Its open
-items are listed in section What is not signed off.
+tables of section Figures of release 1.1, and the pin tables are generated
+from the abstract of that release. Release 1.1 is signed off. One of the
+project's own checks still fails, and it is listed with the other open items
+in section Open items.
 
 Views
 -----
@@ -79,7 +80,7 @@ becomes 5.0 ns plus the late clock arrival at the reference register.
 We checked the conversion by timing. The read-back times the netlist with the
 hand-off SDC and SPEF in plain OpenSTA. The worst setup and hold slack of each
 port, for rising and falling data, must equal the slack that the project SDC
-gives in the hand-off session within 1 ps (table Figures of release 1.0,
+gives in the hand-off session within 1 ps (table Figures of release 1.1,
 other).
 
 Timing models
@@ -110,7 +111,7 @@ Three points matter when the models are used at chip level:
 - A model has one clock-to-output delay, the late one, which OpenSTA also
   uses for hold. Hold at a receiver of the block outputs must be checked
   with the netlist and SPEF, or against the output hold slacks in table
-  Figures of release 1.0 (timing).
+  Figures of release 1.1 (timing).
 - Time the models with propagated clocks. With ideal clocks OpenSTA takes
   the clock-tree delay inside the block out of the arcs of the model.
 
@@ -118,18 +119,18 @@ Placement and routing
 ---------------------
 
 The block is a rectangle with its origin at the lower left corner. Its
-outline is in table Figures of release 1.0 (other). The signal pins are on
+outline is in table Figures of release 1.1 (other). The signal pins are on
 met3 at the west and east edges (0.80 by 0.30 um) and on met2 at the south
 edge (0.14 by 0.485 um). The clock pins are larger, 2.00 by 0.60 um for
 ``lk_clk`` and 0.28 by 2.00 um for ``hclk``. The north edge has no pin. The
 tables below are generated from the hand-off abstract by
 ``doc/pin_table.py``::
 
-    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.0" --update doc/integration.rst
+    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.1" --update doc/integration.rst
 
 .. pin tables begin
 
-.. list-table:: Signal pins, from the abstract of release 1.0
+.. list-table:: Signal pins, from the abstract of release 1.1
    :header-rows: 1
 
    * - Side
@@ -141,159 +142,159 @@ tables below are generated from the hand-off abstract by
      - ``rel_stripe[21:0]``
      - in
      - met3
-     - y 873.46 to 915.62
+     - y 872.10 to 914.26
    * - west
      - ``rel_count[1:0]``
      - in
      - met3
-     - y 874.82 to 892.50
+     - y 873.46 to 891.14
    * - west
      - ``rel_tag[7:0]``
      - in
      - met3
-     - y 878.90 to 918.34
+     - y 877.54 to 916.98
    * - west
      - ``rel_ready``
      - out
      - met3
-     - y 895.22
+     - y 893.86
    * - west
      - ``rel_valid``
      - in
      - met3
-     - y 914.26
+     - y 912.90
    * - west
      - ``lk_rst_n``
      - in
      - met3
-     - y 919.70
+     - y 918.34
    * - west
      - ``lk_clk``
      - in
      - met3
-     - y 926.50
+     - y 925.14
    * - west
      - ``acq_count[1:0]``
      - in
      - met3
-     - y 927.86 to 972.74
+     - y 926.50 to 971.38
    * - west
      - ``acq_ready``
      - out
      - met3
-     - y 929.22
+     - y 927.86
    * - west
      - ``acq_stripe[21:0]``
      - in
      - met3
-     - y 930.58 to 959.14
+     - y 929.22 to 957.78
    * - west
      - ``acq_tag[7:0]``
      - in
      - met3
-     - y 960.50 to 970.02
+     - y 959.14 to 968.66
    * - west
      - ``acq_valid``
      - in
      - met3
-     - y 971.38
+     - y 970.02
    * - east
      - ``gnt_ready``
      - in
      - met3
-     - y 889.78
+     - y 888.42
    * - east
      - ``gnt_tag[7:0]``
      - out
      - met3
-     - y 891.14 to 902.02
+     - y 889.78 to 900.66
    * - east
      - ``gnt_valid``
      - out
      - met3
-     - y 899.30
+     - y 897.94
    * - south
      - ``htrans[1:0]``
      - in
      - met2
-     - x 955.65 to 1429.45
+     - x 955.65 to 1413.81
    * - south
      - ``hwdata[31:0]``
      - in
      - met2
-     - x 956.57 to 1457.97
+     - x 956.57 to 1446.93
    * - south
      - ``scan_in[7:0]``
      - in
      - met2
      - x 984.17 to 990.61
    * - south
-     - ``haddr[7:0]``
-     - in
-     - met2
-     - x 1404.61 to 1455.21
-   * - south
      - ``scan_out[7:0]``
      - out
      - met2
-     - x 1405.53 to 1459.81
+     - x 1404.61 to 1454.29
    * - south
-     - ``hsel``
+     - ``scan_mode``
      - in
      - met2
      - x 1407.37
    * - south
-     - ``hresp``
-     - out
+     - ``hresetn``
+     - in
      - met2
-     - x 1408.29
+     - x 1409.21
+   * - south
+     - ``hready``
+     - in
+     - met2
+     - x 1410.13
+   * - south
+     - ``hsel``
+     - in
+     - met2
+     - x 1411.05
    * - south
      - ``hrdata[31:0]``
      - out
      - met2
-     - x 1409.21 to 1460.73
-   * - south
-     - ``scan_en``
-     - in
-     - met2
-     - x 1415.65
+     - x 1411.97 to 1459.81
    * - south
      - ``hsize[2:0]``
      - in
      - met2
-     - x 1416.57 to 1453.37
+     - x 1428.53 to 1457.05
    * - south
-     - ``hresetn``
+     - ``haddr[7:0]``
      - in
      - met2
-     - x 1420.25
+     - x 1429.45 to 1460.73
+   * - south
+     - ``hreadyout``
+     - out
+     - met2
+     - x 1431.29
    * - south
      - ``hclk``
      - in
      - met2
      - x 1432.67
    * - south
-     - ``hwrite``
-     - in
-     - met2
-     - x 1434.97
-   * - south
-     - ``hreadyout``
+     - ``hresp``
      - out
      - met2
      - x 1442.33
    * - south
-     - ``scan_mode``
+     - ``hwrite``
      - in
      - met2
-     - x 1445.09
+     - x 1444.17
    * - south
-     - ``hready``
+     - ``scan_en``
      - in
      - met2
-     - x 1446.01
+     - x 1453.37
 
-.. list-table:: Supply pins, from the abstract of release 1.0
+.. list-table:: Supply pins, from the abstract of release 1.1
    :header-rows: 1
 
    * - Net
@@ -367,7 +368,7 @@ Clocks
 Each clock has a separate tree inside the block, which the flow builds and
 balances itself (specification, section Clock trees). The insertion delay from
 each clock pin to the registers and SRAM clock pins, at each corner, is in
-table Figures of release 1.0 (timing). The clock tree of the chip should bring
+table Figures of release 1.1 (timing). The clock tree of the chip should bring
 each clock to the block pin early by the insertion delay of the block, so that
 the registers of the block are clocked together with those of its neighbours.
 
@@ -482,7 +483,7 @@ cycle in every bank, for 256 ``lk_clk`` cycles. ``acq_ready`` and
 ``rel_ready`` stay low until the clear is done. With the two synchronizer
 stages and the ready flop, ``acq_ready`` is first high in ``lk_clk`` cycle
 259 after the reset pin rises, which the gate-level four-state simulation
-of each run shows (table Figures of release 1.0, other). With ``hresetn`` high,
+of each run shows (table Figures of release 1.1, other). With ``hresetn`` high,
 a ``CTRL`` value written while the lock domain is in reset is in force when
 the clear ends. In scan mode both synchronizers are bypassed, and the
 tester drives the resets directly.
@@ -514,9 +515,12 @@ after placement, each from ``scan_in[i]`` to ``scan_out[i]``.
    * - Chains
      - Clock
      - Length
-   * - 0 to 6
+   * - 0 and 1
      - ``lk_clk``
-     - 625 flops each
+     - 620 flops each
+   * - 2 to 6
+     - ``lk_clk``
+     - 619 flops each
    * - 7
      - ``hclk``
      - 71 flops
@@ -542,7 +546,7 @@ The IR drop is static, with each rail fed from its 130 met5 pin shapes as
 ideal sources. The limit of 3% of 1.8 V (54 mV) per rail holds for the sum of
 the drop in the chip up to the pins of the block and the drop inside the
 block. The chip grid may therefore drop at most 54 mV less the figure of the
-block at its pins (table Figures of release 1.0, other).
+block at its pins (table Figures of release 1.1, other).
 
 Grade
 -----
@@ -603,15 +607,15 @@ the 1.0 ns data limit (``[[timing.macro_pin]]`` in
 takes no pins (STA-0100). An integrator who reads the view of the kit
 unchanged will see those pins reported over their limit.
 
-Figures of release 1.0
+Figures of release 1.1
 ----------------------
 
-Release 1.0 is run r16, ``make signoff`` in a clean clone of commit
-2f6437d, which built every stage from synthesis on. All figures below come
+Release 1.1 is run r21, ``make signoff`` in a clean clone of commit
+da4cffb, which built every stage from synthesis on. All figures below come
 from that run, namely its hand-off views and their read-back, its whole
 sign-off run and its own checks. Corners are ss, tt and ff in that order.
 
-.. list-table:: Figures of release 1.0, timing
+.. list-table:: Figures of release 1.1, timing
    :header-rows: 1
 
    * - Figure
@@ -620,59 +624,59 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - ff_n40C_1v95
      - Source
    * - ``lk_clk`` insertion, late (min, mean, max)
-     - 2.911, 3.178, 3.315 ns
-     - 1.570, 1.704, 1.766 ns
-     - 1.055, 1.166, 1.210 ns
+     - 2.843, 3.199, 3.310 ns
+     - 1.536, 1.717, 1.761 ns
+     - 1.058, 1.178, 1.214 ns
      - ``make clock-skew``
    * - ``lk_clk`` insertion, early (min, mean, max)
-     - 2.461, 2.682, 2.796 ns
-     - 1.420, 1.541, 1.598 ns
-     - 0.954, 1.055, 1.095 ns
+     - 2.400, 2.699, 2.790 ns
+     - 1.390, 1.553, 1.594 ns
+     - 0.958, 1.066, 1.098 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, late (min, mean, max)
-     - 1.185, 1.212, 1.241 ns
-     - 0.624, 0.638, 0.651 ns
-     - 0.415, 0.431, 0.445 ns
+     - 1.187, 1.204, 1.223 ns
+     - 0.615, 0.635, 0.653 ns
+     - 0.410, 0.429, 0.446 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, early (min, mean, max)
-     - 1.007, 1.029, 1.054 ns
-     - 0.565, 0.578, 0.589 ns
-     - 0.376, 0.390, 0.402 ns
+     - 1.008, 1.023, 1.039 ns
+     - 0.556, 0.574, 0.591 ns
+     - 0.371, 0.388, 0.404 ns
      - ``make clock-skew``
    * - skew, late arrivals (``lk_clk``, ``hclk``)
-     - 0.404, 0.056 ns
-     - 0.196, 0.027 ns
-     - 0.156, 0.029 ns
+     - 0.467, 0.036 ns
+     - 0.226, 0.038 ns
+     - 0.155, 0.036 ns
      - ``make clock-skew``
    * - mean clock arrival, the budgets' origin (``lk_clk``, ``hclk``)
-     - 2.934, 1.121 ns
-     - 1.626, 0.608 ns
-     - 1.114, 0.411 ns
+     - 2.954, 1.114 ns
+     - 1.638, 0.605 ns
+     - 1.125, 0.409 ns
      - sign-off
    * - port registers' largest distance from the mean (``lk_clk``, ``hclk``)
-     - 0.106, 0.027 ns
-     - 0.072, 0.013 ns
-     - 0.070, 0.015 ns
+     - 0.319, 0.017 ns
+     - 0.170, 0.019 ns
+     - 0.108, 0.018 ns
      - sign-off
    * - setup, ``func`` (worst, endpoints missing)
-     - -0.126 ns, 5 of 9385, TNS -0.186 ns
-     - +3.010 ns
-     - +3.930 ns
+     - +0.131 ns, none
+     - +3.141 ns
+     - +4.162 ns
      - sign-off
    * - hold and removal, ``func``
-     - +0.310 ns
-     - +0.183 ns
-     - +0.095 ns
+     - +0.242 ns
+     - +0.162 ns
+     - +0.079 ns
      - sign-off
    * - setup and hold, ``shift``
-     - +4.891, +0.310 ns
-     - +8.706, +0.183 ns
-     - +10.193, +0.095 ns
+     - +4.557, +0.242 ns
+     - +8.587, +0.162 ns
+     - +10.017, +0.079 ns
      - sign-off
    * - data transition over 1.0 ns, both modes (pins, worst)
-     - 5 pins, 1.128 ns
-     - none, worst 0.283 ns
-     - none, worst 0.204 ns
+     - none, worst 0.595 ns
+     - none, worst 0.404 ns
+     - none, worst 0.282 ns
      - sign-off
    * - capacitance over the cells' limits, both modes
      - none
@@ -680,39 +684,39 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - none
      - sign-off
    * - port slacks, setup and hold: ``acq_*``, ``rel_*`` inputs
-     - -0.078, +0.270 ns
-     - +3.905, +0.174 ns
-     - +5.109, +0.103 ns
+     - +0.438, +0.231 ns
+     - +3.953, +0.197 ns
+     - +5.147, +0.098 ns
      - hand-off
    * - ``acq_ready``, ``rel_ready``
-     - +4.421, +2.026 ns
-     - +5.775, +1.081 ns
-     - +6.292, +0.637 ns
+     - +3.933, +1.705 ns
+     - +5.568, +0.851 ns
+     - +6.160, +0.501 ns
      - hand-off
    * - ``gnt_ready``
-     - +0.411, +0.934 ns
-     - +3.330, +0.562 ns
-     - +4.260, +0.370 ns
+     - +0.193, +1.285 ns
+     - +3.176, +0.783 ns
+     - +4.175, +0.471 ns
      - hand-off
    * - ``gnt_valid``, ``gnt_tag``
-     - +3.532, +1.658 ns
-     - +4.734, +0.856 ns
-     - +5.179, +0.498 ns
+     - +3.350, +1.613 ns
+     - +4.635, +0.788 ns
+     - +5.116, +0.472 ns
      - hand-off
    * - AHB-Lite inputs
-     - +5.437, +0.395 ns
-     - +8.046, +0.194 ns
-     - +8.901, +0.098 ns
+     - +4.546, +0.331 ns
+     - +7.509, +0.168 ns
+     - +8.616, +0.083 ns
      - hand-off
    * - AHB-Lite outputs
-     - +8.878, +0.888 ns
-     - +9.723, +0.393 ns
-     - +9.988, +0.220 ns
+     - +8.944, +0.870 ns
+     - +9.779, +0.391 ns
+     - +10.019, +0.218 ns
      - hand-off
    * - ``scan_in``, ``scan_out`` (``func``)
-     - +3.501, +0.312 ns
-     - +5.342, +0.184 ns
-     - +6.016, +0.096 ns
+     - +3.826, +0.191 ns
+     - +5.526, +0.221 ns
+     - +6.096, +0.121 ns
      - hand-off
 
 The insertion delays are measured from the clock pin with the SDC's
@@ -720,42 +724,43 @@ The insertion delays are measured from the clock pin with the SDC's
 hand-off sessions, on the finish stage's parasitics, in the functional mode.
 The AHB-Lite inputs leave out ``htrans[0]`` and ``hwdata[31:2]``, which the
 block does not read. The sign-off figures come from its own extraction, so
-they differ slightly from the hand-off's. For example, the worst west input
-path (from ``acq_stripe[5]``) has -0.078 ns in the hand-off session and
--0.126 ns in sign-off.
+they differ slightly from the hand-off's. For example, the hand-off
+session at ss gives ``gnt_ready`` a worst setup slack of +0.193 ns, while
+sign-off gives +0.131 ns for its path to the ``acq_ready`` flop, the worst
+setup path of the block at every corner.
 
-.. list-table:: Figures of release 1.0, other
+.. list-table:: Figures of release 1.1, other
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - outline
-     - 2865.80 by 1792.48 um (5.137 mm2)
+     - 2864.88 by 1789.76 um (5.127 mm2)
      - abstract
    * - power at tt, ``workload`` activity
-     - 122.0 mW: SRAMs 83.7, sequential 15.9, clock 13.3, combinational
-       9.1 (leakage 0.11 of these)
+     - 121.2 mW: SRAMs 83.7, sequential 15.6, clock 12.9, combinational
+       9.0 (leakage 0.11 of these)
      - sign-off
    * - static IR drop
-     - ``VDD`` 0.345% (6.21 mV), ``VSS`` 0.341% (6.13 mV), both at the
+     - ``VDD`` 0.343% (6.18 mV), ``VSS`` 0.326% (5.86 mV), both at the
        waiter SRAMs
      - sign-off
    * - drop left to the chip at the block's pins
-     - ``VDD`` 47.8 mV, ``VSS`` 47.9 mV
+     - ``VDD`` 47.8 mV, ``VSS`` 48.1 mV
      - 54 mV less the above
    * - clock-pin slew at tt
-     - 128.78 ps, no pin of 4446 over 150 ps
+     - 134.77 ps, no pin of 4406 over 150 ps
      - sign-off
    * - antenna
      - no net over the ratio
      - sign-off
    * - clock trunks off met3 and met4
-     - 327 exceptions on 263 of 350 nets: 319 stretches of 5 to 111 um at
-       pins and 8 of 3 to 17 um away from any pin
+     - 154 exceptions on 91 of 403 nets: 148 stretches of 5 to 133 um at
+       pins and 6 of 3 to 6 um away from any pin
      - ``clock_nets.txt``
    * - scan shift
-     - 8 chains, 1,314 shifts, 6,066 bits compared, no mismatch
+     - 8 chains, 1,304 shifts, 6,026 bits compared, no mismatch
      - ``make scan-shift``
    * - first ``acq_ready`` after ``lk_rst_n``
      - ``lk_clk`` cycle 259
@@ -765,44 +770,31 @@ path (from ``acq_stripe[5]``) has -0.078 ns in the hand-off session and
        project SDC's within 0.1 ps
      - ``readback.txt``
 
-What is not signed off
-----------------------
+Open items
+----------
 
-The sign-off run of release 1.0 and its own checks ended with these lines::
+Release 1.1 is signed off. Its sign-off run and own checks ended with
+these lines::
 
-    FAIL  electrical   17 of 25 items passed, 286 s
-    OPEN  slack        44 of 45 items passed, 288 s
-    SIGNOFF FAIL lock_manager (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
-    clock_nets: FAIL 350 clock nets above the leaf level, 327 exceptions on 263 nets
+    SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    clock_nets: FAIL 403 clock nets above the leaf level, 154 exceptions on 91 nets
     own checks failed: clock-nets
 
-Release 1.0 is handed off with the following open items.
+Every group of the sign-off passed. Setup and hold are met at every corner
+in both modes, with +0.131 ns of setup at ss and +0.079 ns of hold at ff as
+the smallest margins. Of the project's own checks, only the clock-net report
+fails. The open items are these:
 
-- Setup at ss in the functional mode misses by 0.126 ns on 5 of 9385
-  endpoints (TNS -0.186 ns). The two worst paths run from the west input
-  ``acq_stripe[5]`` into the issue stage (-0.126 and -0.052 ns), so the west
-  budget is not met at ss on that pin. The other three start at the
-  waiter's context SRAM and miss by 4 ps at most, on the SRAM's
-  typical-only view (section SRAM models). Setup at tt and ff, hold at
-  every corner and the shift mode are met.
-- Data transition at ss is over the 1.0 ns limit on 5 pins, at most
-  1.128 ns. All five are on the ``scan_mode`` net, which runs from its
-  pin to the bypass multiplexers of the two reset synchronizers and two
-  antenna diodes. Both modes hold ``scan_mode`` constant by case analysis,
-  so no timed path runs through these pins. No pin is over at tt or ff.
-- The electrical group also fails on six rows of ``signoff/pending`` that
-  no longer have a miss under them (capacitance at ss and transition at tt
-  and ff, each in both modes). These misses of earlier runs are gone in
-  this release, and sign-off asks for the rows to be removed.
-- 263 of the 350 clock nets above the leaf level leave met3 and met4 where
-  the trunk rule does not allow it (327 exceptions in ``clock_nets.txt``).
-  319 are met1 and met2 stretches at a pin, 5 to 111 um long against the
-  5 um of pin access, and 8 lie away from any pin.
+- 91 of the 403 clock nets above the leaf level leave met3 and met4 where
+  the trunk rule does not allow it (154 exceptions in ``clock_nets.txt``).
+  148 are met1 and met2 stretches at a pin, 5 to 133 um long against the
+  5 um of pin access, and 6 lie away from any pin. They are on the nets of
+  the tree's inverters, its ``clkbuf_16`` buffers and the clock gates. No
+  net of a delay cell is among them. The longest stretch, 133.2 um, is on
+  ``clock_lk_clk_396_net``.
 - Every figure that involves an SRAM is an estimate (section SRAM models).
 - The power misses glitch power, and the SRAM power is an estimate.
 - Capture in scan mode is not constrained (section Test).
 
-DRC, LVS, routing, antennas, IR drop, hold, the clock-pin slew at tt and the
-port registers' clock arrival are clean on release 1.0. The own checks of
-clock insertion and skew (every corner), scan shift, four-state reset and
-derates (ss and ff) pass.
+The own checks of clock insertion and skew (every corner), scan shift,
+four-state reset and derates (ss and ff) pass on release 1.1.

@@ -280,13 +280,15 @@ Results of the layout checks on run r07:
      - slow and fast
      - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
 
-On release 1.0 (run r16) the scan shift and four-state runs, the derate
-check and the clock insertion and skew check passed at all corners.
-``lk_clk`` arrived at 2.911 to 3.315 ns at ss (skew 0.404 ns), 1.570 to
-1.766 ns at tt and 1.055 to 1.210 ns at ff. The clock-net report failed with
-327 exceptions on 263 of 350 trunk nets, 319 of them met1 and met2
-stretches of 5.0 to 110.8 um at pins and 8 away from any pin. The self-tests
-were not rerun on that database, since ``make signoff`` does not run them.
+On release 1.1 (run r21) the scan shift and four-state runs, the derate
+check and the clock insertion and skew check passed at all corners. The
+chains held 4,406 scan flops, 620 or 619 on each ``lk_clk`` chain and 71 on
+chain 7, and 6,026 bits were compared without a mismatch. ``lk_clk``
+arrived at 2.843 to 3.310 ns at ss (skew 0.467 ns), 1.536 to 1.761 ns at
+tt and 1.058 to 1.214 ns at ff. The clock-net report failed with 154
+exceptions on 91 of 403 trunk nets, 148 of them met1 and met2 stretches of
+5.0 to 133.2 um at pins and 6 away from any pin. The self-tests were not
+rerun on that database, since ``make signoff`` does not run them.
 
 On run r10 the scan shift and four-state runs, the derate check and the clock
 insertion and skew check passed at all corners. ``lk_clk`` arrived at 2.754 to
@@ -317,9 +319,9 @@ run r10 all 13 lines passed, among them::
     lock_manager.gds                             KLayout        pass  top cell lock_manager alone, 2865.80 x 1792.48 um, 532 cells, KLayout 0.30.12
     pin names                                                   pass  10 views name the same 182 signal pins
 
-On release 1.0 all 13 lines passed again, with 528 cells in the GDS, and
-the functional SDC's session at ss read a worst setup of -0.078 ns and a
-worst hold of +0.270 ns.
+On release 1.1 all 13 lines passed again, with 537 cells in the GDS and
+an outline of 2864.88 x 1789.76 um, and the functional SDC's session at ss
+read a worst setup of +0.193 ns and a worst hold of +0.191 ns.
 
 ``make handoff-selftest`` links the views into a scratch folder, replaces
 one at a time with a broken copy, and passes only when the read-back fails
