@@ -11,9 +11,10 @@ specification.
 
 Every figure that comes from a run of the flow is collected in the two
 tables of section Figures of release 1.1, and the pin tables are generated
-from the abstract of that release. Release 1.1 is signed off. One of the
-project's own checks still fails, and it is listed with the other open items
-in section Open items.
+from the abstract of that release. Release 1.1 passes sign-off (SIGNOFF
+PASS), but the clock-net report, one of the project's own checks, still
+fails, so the block is not fully signed off. The report and the other open
+items are listed in section Open items.
 
 Views
 -----
@@ -773,8 +774,9 @@ setup path of the block at every corner.
 Open items
 ----------
 
-Release 1.1 is signed off. Its sign-off run and own checks ended with
-these lines::
+The sign-off run of release 1.1 passed. The block is not fully signed off,
+because the clock-net report, one of the project's own checks, fails. The
+run and the own checks ended with these lines::
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     clock_nets: FAIL 403 clock nets above the leaf level, 154 exceptions on 91 nets
