@@ -221,3 +221,13 @@ sign-off run recorded.
      - 0 router; 0 antenna nets
      - 5.039
      - not counted
+   * - release_1_1 (r21)
+     - da4cffb
+     - ``make signoff`` in a clean clone, SIGNOFF PASS; own checks fail on the clock-net report only (154 exceptions on 91 of 403 nets)
+     - +0.131
+     - 0
+     - +0.079
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.029
+     - 21,576 and 5,024 diodes
