@@ -6,89 +6,87 @@ it covers before its parity update, gets a grant when all of them are held,
 and releases them afterwards. Contending writers wait in first-in first-out
 chains per stripe. The block is closed on sky130hd at the long-life grade, at
 80 MHz (`lk_clk`), with an AHB-Lite register block on a 50 MHz fabric clock
-(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.0
-is not signed off: its `make signoff` run (run r16) gives SIGNOFF FAIL,
-with setup at the slow corner missing by 0.126 ns on 5 endpoints, slew over
-the limit on the 5 pins of the `scan_mode` net, and six rows of
-`signoff/pending` that no longer had a miss under them. The clock-net
-report, one of the project's own checks, also fails.
+(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.1
+passes sign-off: its `make signoff` run (run r21) gives SIGNOFF PASS. It is
+not fully signed off, because the clock-net report, one of the project's own
+checks, still finds 154 stretches of clock trunk off met3 and met4.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows the routed block of release 1.0: SRAMs in grey, the lock
+The picture shows the routed block of release 1.1: SRAMs in grey, the lock
 core in blue, the banks' read registers in green, the waiter unit in orange,
 the register block in red and clock cells in black. It is drawn by
 `make picture-routed` from the final database.
 
 ## Targets and results
 
-Release 1.0 is `make signoff`, run as the single target in a clean clone of
-commit 2f6437d with an empty build folder (run r16, `runs/release_1_0.rst`).
+Release 1.1 is `make signoff`, run as the single target in a clean clone of
+commit da4cffb with an empty build folder (run r21, `runs/release_1_1.rst`).
 It built every stage to GDS, the hand-off views and their read-back, the
-whole sign-off run and the own checks in 143 minutes, and ended with
+whole sign-off run and the own checks in 122 minutes, and ended with
 
-    SIGNOFF FAIL lock_manager (not signed off): 27 passed; failed: electrical; open: slack
+    SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own checks failed: clock-nets
 
-The electrical group failed on six pending rows left from run r14, whose
-misses this release no longer has. Its other misses (5 slew pins at ss)
-were on the pending list. With `signoff/pending` brought up to date
-(commit ea80653), the same outputs judged again with
-`--only electrical,slack` give OPEN for both groups (SIGNOFF PARTIAL, as
-for any `--only` run). Every miss is listed in
-`signoff/pending` with its figure and cause, and `runs/` records the runs.
-SRAM timing rests on the kit's typical-only views, so every slack that
-involves a macro is an estimate.
+`signoff/pending` holds only the project's own rows (the clock-net report and
+the cell count), so no sign-off miss is excused. SRAM timing rests on the
+kit's typical-only views, so every slack that involves a macro is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | -0.126 ns, 5 of 9385 endpoints, TNS -0.186 ns (a miss) | r16 sign-off |
-| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.010 ns at tt) | r16 sign-off |
-| Hold at every corner, both modes | slack at least 0 | met (worst +0.095 ns at ff) | r16 sign-off |
-| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r16 sign-off and CI |
-| Requests accepted per cycle, collision-free | 1.0 | 1.0 | bench `workload`, r16 sign-off and CI |
-| Max transition on data | 1.0 ns | 5 pins over at ss, worst 1.128 ns, all on the `scan_mode` net (a miss); none at tt or ff | r16 sign-off |
-| Max capacitance | the cells' limits | met | r16 sign-off |
-| Clock-pin slew at tt (sign-off) | at most 150 ps | met (128.8 ps) | r16 sign-off |
-| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.106 ns at ss) | r16 sign-off |
-| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 2.911 to 3.315 ns at ss, at most 1.766 ns at tt and 1.210 ns at ff; `hclk` at most 1.241 ns at ss | r16, `make clock-skew` |
-| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.404 ns at ss, 0.196 ns at tt, 0.156 ns at ff; `hclk` 0.056 ns at ss | r16, `make clock-skew` |
-| Clock trunks on met3 and met4, double width and spacing | no exception | 327 exceptions on 263 of 350 nets, 319 of them met1 and met2 stretches of 5 to 111 um at pins (a miss) | r16, `make clock-nets` |
-| Static IR drop | within 3% per rail | 0.345% on VDD, 0.341% on VSS | r16 sign-off |
-| Power at tt, `workload` activity | (no target) | 122.0 mW, of which the SRAMs 83.7 mW (estimate) | r16 sign-off |
-| Routing | clean | clean | r16 sign-off |
-| Antennas | clean | clean | r16 sign-off |
-| DRC, LVS | clean | clean | r16 sign-off |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2865.80 x 1792.48 um (5.137 mm2), 1.599:1, 45.93% at the floorplan | r16 |
-| Cells as placed | about 36,000 | 22,031 cells and 5,114 antenna diodes, 36,973 taps aside (see Status) | r16 |
-| Scan | full scan, eight chains | 4,446 scan flops, 7 x 625 on `lk_clk` and 71 on `hclk`, shifted clean | r16, `make scan-shift` |
-| Coverage | 90% of lines and branches | 100% of 817 lines, 100% of 304 branches | r16 sign-off and CI |
-| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r16 sign-off and CI |
+| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | met (+0.131 ns) | r21 sign-off |
+| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.141 ns at tt) | r21 sign-off |
+| Hold at every corner, both modes | slack at least 0 | met (worst +0.079 ns at ff) | r21 sign-off |
+| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r21 sign-off and CI |
+| Requests accepted per cycle, collision-free | 1.0 | 1.0 | bench `workload`, r21 sign-off and CI |
+| Max transition on data | 1.0 ns | met (worst 0.595 ns at ss) | r21 sign-off |
+| Max capacitance | the cells' limits | met | r21 sign-off |
+| Clock-pin slew at tt (sign-off) | at most 150 ps | met (134.8 ps) | r21 sign-off |
+| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.319 ns at ss) | r21 sign-off |
+| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 2.843 to 3.310 ns at ss, at most 1.761 ns at tt and 1.214 ns at ff; `hclk` at most 1.223 ns at ss | r21, `make clock-skew` |
+| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.467 ns at ss, 0.226 ns at tt, 0.155 ns at ff; `hclk` 0.036 ns at ss | r21, `make clock-skew` |
+| Clock trunks on met3 and met4, double width and spacing | no exception | 154 exceptions on 91 of 403 nets, 148 of them met1 and met2 stretches of 5 to 133 um at pins (a miss) | r21, `make clock-nets` |
+| Static IR drop | within 3% per rail | 0.343% on VDD, 0.326% on VSS | r21 sign-off |
+| Power at tt, `workload` activity | (no target) | 121.2 mW, of which the SRAMs 83.7 mW (estimate) | r21 sign-off |
+| Routing | clean | clean | r21 sign-off |
+| Antennas | clean | clean | r21 sign-off |
+| DRC, LVS | clean | clean | r21 sign-off |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2864.88 x 1789.76 um (5.127 mm2), 1.601:1, 45.98% at the floorplan | r21 and CI |
+| Cells as placed | about 36,000 | 21,576 cells and 5,024 antenna diodes, 36,870 taps aside (see Status) | r21 |
+| Scan | full scan, eight chains | 4,406 scan flops, 7 chains of 619 or 620 on `lk_clk` and 71 on `hclk`, shifted clean | r21, `make scan-shift` |
+| Coverage | 90% of lines and branches | 100% of 816 lines, 100% of 304 branches | r21 sign-off and CI |
+| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r21 sign-off and CI |
 
-## Release 1.0
+## Release 1.1
 
-Closed at 1.0: the clock trees meet insertion and skew at every corner and
-the clock-pin slew at tt, antennas, routing, DRC, LVS, IR drop, hold at
-every corner, capacitance, and slew at tt and ff. The hand-off views are
-built by `make handoff` and read back (13 of 13 checks), and
-`doc/integration.rst` gives their figures.
+Closed at 1.1, against release 1.0 (run r16, `runs/release_1_0.rst`):
 
-Open at 1.0, each in `signoff/pending` with its figure and cause:
+- Setup at ss, from -0.126 ns on 5 endpoints to +0.131 ns. The clock
+  stage's hold repair keeps the routing margin, so it no longer puts a
+  1.2 ns delay cell on the `acq_stripe[5]` pin ahead of the stripe adder.
+  The route stage repairs setup on its global routes, which took 0.45 ns
+  from the decide stage and the SRAM read paths. The waiter's 20-bit stripe
+  increment moved behind the replay buffer, out of the half cycle after
+  the context SRAM's read (runs r18 to r20).
+- Slew at ss, from 5 pins to none. A `buf_16` drives the `scan_mode` net
+  from its pin, and the route stage's last rounds repair to their margins
+  even when the global routes show no miss (runs r19 and r20).
+- The clock-net report, from 327 exceptions on 263 nets to 154 on 91. Each
+  delay cell of the matching is placed against its leaf, and every tree
+  cell is fixed after the clock stage, so that the route stage no longer
+  moves tree cells and reroutes their trunks (run r20).
 
-- Setup at ss on 5 endpoints. Two run from the `acq_stripe[5]` port through
-  a 1.22 ns hold buffer that the route stage put on the port, and three
-  from the waiter's context SRAM (at most 4 ps, an estimate). The decide
-  stage passes here with little margin: in run r17 one added buffer at the
-  south edge moved the placement enough to put it back at -0.517 ns.
-- Slew at ss on the `scan_mode` net, which runs 1.34 mm from its south pin
-  across the SRAM row to the lock domain's reset bypass. The functional mode
-  holds `scan_mode` by case analysis, so neither the port buffering nor the
-  repair treats the net. A port buffer alone did not help (run r17, since
-  reverted): the repairs did not treat the net even with a cell driving
-  it, apparently because it is held at a constant, so the net needs
-  buffers placed by the flow along its length.
-- The clock-net report: pin-access stretches on met1 and met2 longer than
-  the 5 um that the specification allows at a pin, most of them on the
-  nets from the matching's delay cells to their leaves.
+Open at 1.1, each in `signoff/pending` with its figure and cause:
+
+- The clock-net report: 148 met1 and met2 stretches of 5 to 133 um at pins
+  of the tree's inverters, `clkbuf_16` buffers and clock gates, and 6 away
+  from any pin. The one case read in detail was an inverter whose input
+  trunk could not drop its via stack over the pin, where the output trunk's
+  met2 was. The trunks have had three rounds of work (the top-down tree of
+  run r10, the spine-facing node rule of release 1.0, and the delay-cell
+  placement and fixed tree cells of release 1.1), and the stretches at pins
+  remain.
 - The cell count, below the plan's 36,000 because the function needs no
   more (see `doc/plan.rst`, section Sizes and margins).
 
@@ -100,7 +98,8 @@ Open at 1.0, each in `signoff/pending` with its figure and cause:
 - The clock trees are the flow's own design (see `doc/plan.rst`, section
   Clock trees): a binary tree of inverters over branches and leaves, with a
   delay cell in front of each early leaf. The leaves are matched on global
-  routes.
+  routes, each delay cell is placed against its leaf, and every tree cell
+  is fixed in place after the clock stage.
 - The ECO stage (`make flow-eco`) extracts its own parasitics, but its
   rounds lost slack on runs r13 and r15 (full and incremental reroute), so
   it is not part of the chain to GDS.
@@ -111,7 +110,7 @@ Open at 1.0, each in `signoff/pending` with its figure and cause:
 - The global router writes a congestion report into the working folder,
   under a file name made of `repair_design`'s option names, when an
   incremental route during the clock or route stage ends with overflow.
-  The file is not part of the project.
+  The file is not part of the project, and `.gitignore` keeps it out.
 - Test inputs: the project keeps no input files for its tests. The
   testbench builds its stimulus in SystemVerilog (`tb/`), and each
   self-test writes its broken inputs under `build/` when it runs, so there
