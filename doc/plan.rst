@@ -614,9 +614,9 @@ Static IR drop must stay within 3% of 1.80 V (54 mV) on each rail, with each
 macro counted at 5 mW. Because the block is one flat level, the whole 3% is
 available to it. The ten macros take 50 mW, and the logic of about 22,000
 cells at 80 MHz adds an estimated 20 to 40 mW, fed from met5 pins on two
-edges. Sign-off of release 1.0 measured 122.0 mW at tt with the workload's
+edges. Sign-off of release 1.1 measured 121.2 mW at tt with the workload's
 activity (the SRAMs 83.7 mW of it, from their typical view) and a drop of
-0.345% on ``VDD``.
+0.343% on ``VDD``.
 
 Test
 ----
