@@ -116,8 +116,9 @@ bank first. A case with such retries must therefore run with the model's
 prediction off and accept either grant.
 
 These stand as known survivors. The mutant draw gave the same figures and the
-same six survivors after the last RTL changes (the head register of the
-release queue, the event registers and the compare stage without its gate).
+same six survivors after the later RTL changes (the head register of the
+release queue, the event registers, the compare stage without its gate, and
+the replay buffer without its ``upper_next`` field).
 
 Coverage
 --------
