@@ -231,3 +231,13 @@ sign-off run recorded.
      - 0 (DRC and router); 0 antenna nets
      - 5.029
      - 21,576 and 5,024 diodes
+   * - r22_trunk_stretch_causes
+     - da4cffb (databases of r21), ``runs/tools``
+     - every clock-net exception of r21 read and sorted by cause; detailed route of r21's guides again, and of the trunks alone
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router (all nets again)
+     - 5.029
+     - not counted
