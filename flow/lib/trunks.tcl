@@ -33,3 +33,226 @@ proc flow::wire_layers {net} {
     }
     return $layers
 }
+
+# Trunks are routed ahead of the signal nets, with met1 and met2 blocked
+# everywhere except around the trunks' own pins. The router has no layer
+# range of its own for a net, and left free it ran trunks along met1 and
+# met2 beside their pins (run r22). While the signal nets are routed the
+# trunks have no guides, so the router leaves them as they are.
+namespace eval trunk {
+    variable guides {}
+    variable blockages {}
+}
+
+# Clock nets that drive a tree cell, as the clock-net report counts them
+proc trunk::nets {} {
+    set nets {}
+    foreach net [flow::clock_nets] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![flow::is_tree_cell $inst]} {
+                continue
+            }
+            set drives 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set drives 1
+                }
+            }
+            if {$drives} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# Guides of every net are kept aside and handed back per net
+proc trunk::take_guides {} {
+    variable guides
+    set guides {}
+    foreach net [[ord::get_db_block] getNets] {
+        set items {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend items [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+            odb::dbGuide_destroy $guide
+        }
+        if {[llength $items]} {
+            dict set guides $net $items
+        }
+    }
+}
+
+proc trunk::give_guides {nets} {
+    variable guides
+    foreach net $nets {
+        if {![dict exists $guides $net]} {
+            continue
+        }
+        foreach item [dict get $guides $net] {
+            lassign $item layer via_layer x0 y0 x1 y1 congested jumper term
+            set box [odb::Rect]
+            $box init $x0 $y0 $x1 $y1
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $term
+        }
+    }
+}
+
+proc trunk::drop_guides {nets} {
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+    }
+}
+
+# Rectangles that cover the core except the given boxes, band by band
+proc trunk::complement {core boxes} {
+    lassign $core cx0 cy0 cx1 cy1
+    set edges [list $cy0 $cy1]
+    set clipped {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($x0, $cx0)}]
+        set y0 [expr {max($y0, $cy0)}]
+        set x1 [expr {min($x1, $cx1)}]
+        set y1 [expr {min($y1, $cy1)}]
+        if {$x0 < $x1 && $y0 < $y1} {
+            lappend clipped [list $x0 $y0 $x1 $y1]
+            lappend edges $y0 $y1
+        }
+    }
+    set edges [lsort -integer -unique $edges]
+    set clipped [lsort -integer -index 1 $clipped]
+    set next 0
+    set active {}
+    set open {}
+    set rectangles {}
+    for {set band 0} {$band < [llength $edges] - 1} {incr band} {
+        set bottom [lindex $edges $band]
+        set top [lindex $edges [expr {$band + 1}]]
+        while {$next < [llength $clipped] && [lindex $clipped $next 1] <= $bottom} {
+            lappend active [lindex $clipped $next]
+            incr next
+        }
+        set still_active {}
+        foreach box $active {
+            if {[lindex $box 3] > $bottom} {
+                lappend still_active $box
+            }
+        }
+        set active $still_active
+
+        # Free stretches of this band
+        set free {}
+        set x $cx0
+        foreach box [lsort -integer -index 0 $active] {
+            lassign $box x0 y0 x1 y1
+            if {$x0 > $x} {
+                lappend free "$x $x0"
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < $cx1} {
+            lappend free "$x $cx1"
+        }
+
+        # A stretch that continues the one below grows upward
+        set still {}
+        foreach span $free {
+            if {[dict exists $open $span]} {
+                dict set still $span [dict get $open $span]
+            } else {
+                dict set still $span $bottom
+            }
+        }
+        dict for {span start} $open {
+            if {![dict exists $still $span]} {
+                lassign $span x0 x1
+                lappend rectangles [list $x0 $start $x1 $bottom]
+            }
+        }
+        set open $still
+    }
+    dict for {span start} $open {
+        lassign $span x0 x1
+        lappend rectangles [list $x0 $start $x1 $cy1]
+    }
+    return $rectangles
+}
+
+# Blockages on met1 and met2 over the core except each trunk pin's box,
+# grown on every side by room for the via stack
+proc trunk::block {nets} {
+    variable blockages
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set grow [expr {round($::trunk_window * [$tech getDbUnitsPerMicron])}]
+    set windows {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend windows [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+        }
+    }
+    set core [$block getCoreArea]
+    set rectangles [complement [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $windows]
+    foreach layer_name $::trunk_blocked_layers {
+        set layer [$tech findLayer $layer_name]
+        foreach rectangle $rectangles {
+            lassign $rectangle x0 y0 x1 y1
+            lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        }
+    }
+    puts "trunks: [llength $windows] pin windows, [llength $blockages] blockages"
+}
+
+proc trunk::unblock {} {
+    variable blockages
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    set blockages {}
+}
+
+proc trunk::markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set handle [open $report]
+    set count [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    return $count
+}
+
+# The trunks alone, then the guides of every other net come back
+proc trunk::route {drc_report} {
+    set trunks [nets]
+    take_guides
+    give_guides $trunks
+    block $trunks
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    unblock
+    foreach net $trunks {
+        if {[$net getWire] eq "NULL"} {
+            error "trunks: [$net getName] not routed"
+        }
+    }
+    puts "trunks: [llength $trunks] nets routed, [markers $drc_report] router markers"
+    drop_guides $trunks
+    set others {}
+    foreach net $trunks {
+        dict set routed $net 1
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $routed $net]} {
+            lappend others $net
+        }
+    }
+    give_guides $others
+}
