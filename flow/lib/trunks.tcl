@@ -37,8 +37,7 @@ proc flow::wire_layers {net} {
 # Trunks are routed ahead of the signal nets, with met1 and met2 blocked
 # everywhere except around the trunks' own pins. The router has no layer
 # range of its own for a net, and left free it ran trunks along met1 and
-# met2 beside their pins (run r22). While the signal nets are routed the
-# trunks have no guides, so the router leaves them as they are.
+# met2 beside their pins (run r22).
 namespace eval trunk {
     variable guides {}
     variable blockages {}
@@ -230,7 +229,22 @@ proc trunk::markers {report} {
     return $count
 }
 
-# The trunks alone, then the guides of every other net come back
+# Every net but the given ones
+proc trunk::others {nets} {
+    set given {}
+    foreach net $nets {
+        dict set given $net 1
+    }
+    set others {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $given $net]} {
+            lappend others $net
+        }
+    }
+    return $others
+}
+
+# The trunks alone; then every net has its guides again
 proc trunk::route {drc_report} {
     set trunks [nets]
     take_guides
@@ -244,15 +258,5 @@ proc trunk::route {drc_report} {
         }
     }
     puts "trunks: [llength $trunks] nets routed, [markers $drc_report] router markers"
-    drop_guides $trunks
-    set others {}
-    foreach net $trunks {
-        dict set routed $net 1
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        if {![dict exists $routed $net]} {
-            lappend others $net
-        }
-    }
-    give_guides $others
+    give_guides [others $trunks]
 }
