@@ -192,13 +192,16 @@ proc trunk::block {nets} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set grow [expr {round($::trunk_window * [$tech getDbUnitsPerMicron])}]
-    set windows {}
+    set pins {}
     foreach net $nets {
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
-            lappend windows [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+            lappend pins [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    set gap [expr {round($::trunk_separation * [$tech getDbUnitsPerMicron])}]
+    set least [expr {round($::trunk_window_least * [$tech getDbUnitsPerMicron])}]
+    set windows [separate $pins $grow $gap $least]
     set core [$block getCoreArea]
     set rectangles [complement [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $windows]
     foreach layer_name $::trunk_blocked_layers {
@@ -209,6 +212,47 @@ proc trunk::block {nets} {
         }
     }
     puts "trunks: [llength $windows] pin windows, [llength $blockages] blockages"
+}
+
+# Each pin's box grown by the given room, except toward a pin of another
+# trunk. There the two windows stop short of the midline between the pins,
+# so that a trunk cannot pass from one window into the next on met1 or met2.
+proc trunk::separate {pins grow gap least} {
+    set windows {}
+    foreach pin $pins {
+        lassign $pin net x0 y0 x1 y1
+        set left [expr {$x0 - $grow}]
+        set bottom [expr {$y0 - $grow}]
+        set right [expr {$x1 + $grow}]
+        set top [expr {$y1 + $grow}]
+        foreach other $pins {
+            lassign $other other_net ox0 oy0 ox1 oy1
+            if {$other_net eq $net} {
+                continue
+            }
+            if {$ox1 <= $left - $grow || $ox0 >= $right + $grow || $oy1 <= $bottom - $grow || $oy0 >= $top + $grow} {
+                continue
+            }
+            set gap_x [expr {max($ox0 - $x1, $x0 - $ox1)}]
+            set gap_y [expr {max($oy0 - $y1, $y0 - $oy1)}]
+            if {$gap_x >= $gap_y} {
+                if {$ox0 >= $x1} {
+                    set right [expr {min($right, $x1 + ($ox0 - $x1 - $gap) / 2)}]
+                } else {
+                    set left [expr {max($left, $x0 - ($x0 - $ox1 - $gap) / 2)}]
+                }
+            } else {
+                if {$oy0 >= $y1} {
+                    set top [expr {min($top, $y1 + ($oy0 - $y1 - $gap) / 2)}]
+                } else {
+                    set bottom [expr {max($bottom, $y0 - ($y0 - $oy1 - $gap) / 2)}]
+                }
+            }
+        }
+        lappend windows [list [expr {min($left, $x0 - $least)}] [expr {min($bottom, $y0 - $least)}] \
+            [expr {max($right, $x1 + $least)}] [expr {max($top, $y1 + $least)}]]
+    }
+    return $windows
 }
 
 proc trunk::unblock {} {
