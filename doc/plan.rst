@@ -603,20 +603,6 @@ of a tree cell, where the via stack down to the pin and a step aside to a free
 track at the doubled spacing may take up to 5 um of met1 or met2. Any other
 met1 or met2 on a trunk is an exception in the clock-net report.
 
-The detailed router has no layer range for a single net, and a net's guides
-only make it cheaper to stay inside them. Left to itself it ran trunks on met1
-and met2 wherever that was the shortest way to a pin or to the next pin, on 91
-of 403 nets in release 1.1 (run r22). The route stage therefore routes the
-trunks on their own, before any signal net, with met1 and met2 blocked over the
-whole core except a window around each trunk pin. The window is the pin's box
-grown by 0.8 um, room for the via stack, so a trunk can leave met3 and met4
-only at a pin. The signal nets are routed afterwards in a new session, because
-the router keeps its copy of the blockages until its session ends. During that
-pass the trunks have no guides, which keeps the router off them. Where tree
-cells sit in adjacent rows their windows touch, and a trunk can still cross a
-neighbour's window on met2 (5 of 403 nets when the trunks of release 1.1 were
-routed this way, run r23).
-
 On this placement the clock-tree builder of the flow tools stacked its own
 levels and reached the last register only after 4.7 ns at the slow corner. The
 flow therefore builds the trees with a script.
