@@ -241,3 +241,23 @@ sign-off run recorded.
      - 0 router (all nets again)
      - 5.029
      - not counted
+   * - r23_trunks_routed_first
+     - f7c8b3a, c612c1f, f9e51a3 (trials on the databases of r21 and r24)
+     - detailed route of the trunks alone with met1 and met2 blocked outside the pin windows; clock-net report on each trial
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 to 67 router markers by trial
+     - 5.029
+     - not counted
+   * - r24_trunks_first_route_stage (record in r23)
+     - a78727f
+     - ``make signoff`` in a clean clone stopped in the finish stage (STA-1670 on the ``lk_clk`` SPEF); clock-net report on 5_route: 285 exceptions on 106 nets
+     - +0.284 (global-route estimate)
+     - 0
+     - -0.043 (global-route estimate)
+     - 0
+     - 3 router markers; 0 antenna nets
+     - 5.029
+     - not counted

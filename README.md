@@ -86,7 +86,12 @@ Open at 1.1, each in `signoff/pending` with its figure and cause:
   met2 was. The trunks have had three rounds of work (the top-down tree of
   run r10, the spine-facing node rule of release 1.0, and the delay-cell
   placement and fixed tree cells of release 1.1), and the stretches at pins
-  remain.
+  remain. Runs r22 to r24 traced them to the router's free use of met1 and
+  met2 and routed the trunks first with those layers blocked outside the
+  pin windows: 6 exceptions, or 1 with the windows kept apart, on the
+  trunks alone. The later passes of run r24 rerouted the trunks (285
+  exceptions) and its finish stage failed, so the branch's route stage is
+  release 1.1's again (see runs/r23_trunks_routed_first.rst).
 - The cell count, below the plan's 36,000 because the function needs no
   more (see `doc/plan.rst`, section Sizes and margins).
 
