@@ -603,6 +603,27 @@ of a tree cell, where the via stack down to the pin and a step aside to a free
 track at the doubled spacing may take up to 5 um of met1 or met2. Any other
 met1 or met2 on a trunk is an exception in the clock-net report.
 
+The detailed router has no layer range for a single net, and a net's guides
+only make it cheaper to stay inside them. Left to itself it ran trunks on met1
+and met2 wherever that was the shortest way to a pin or to the next pin, on 91
+of 403 nets in release 1.1 (run r22). The trunks are therefore routed on their
+own, before any signal net, with met1 and met2 blocked over the whole core
+except a window around each trunk pin. The window is the pin's box grown by
+0.8 um, room for the via stack, so a trunk can leave met3 and met4 only at a
+pin. Where two pins of different trunks are close, their windows stop short of
+the midline between them, with a blocked strip of 0.2 um, but keep at least
+0.2 um round each pin for the contact's met1 pad.
+
+The router keeps its copy of the blockages until its session ends, so each
+later routing step runs in a session of its own. A trunk that breaks the
+antenna ratio gets a diode beside its gate, and only those trunks are routed
+again with the windows, the diode's pin included. The signal nets follow.
+While they are routed, and through the antenna rounds after them, every trunk
+stands as special wiring, a copy of its own wire, so that the router routes
+round the trunks and never rips one up. A trunk read back as an ordinary net
+was routed again on met1 and met2 when it had guides, and left with markers on
+its own jogs when it had none (run r23).
+
 On this placement the clock-tree builder of the flow tools stacked its own
 levels and reached the last register only after 4.7 ns at the slow corner. The
 flow therefore builds the trees with a script.

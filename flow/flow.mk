@@ -107,18 +107,32 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_STAMPS)/cts | $(FLOW_DIR)/3_place.odb
 
 flow-cts: $(FLOW_DIR)/4_cts.odb
 
-# Global and detailed routing, with fill cells
+# Global routing, repair and the clock trunks
 $(FLOW_STAMPS)/route: FORCE $(FLOW_STAMPS)/cts
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/cts $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/route.tcl)
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/cts $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/route.tcl flow/lib/trunks.tcl)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_STAMPS)/route | $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_trunk_pass.odb: $(FLOW_STAMPS)/route | $(FLOW_DIR)/4_cts.odb
 	$(call flow_run,route,$(OPENROAD_RUN) flow/lock_manager/route.tcl)
+
+# Antenna diodes on the trunks
+$(FLOW_STAMPS)/trunks: FORCE $(FLOW_STAMPS)/route
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/trunks.tcl flow/lib/trunks.tcl)
+
+$(FLOW_DIR)/5_trunks.odb: $(FLOW_STAMPS)/trunks | $(FLOW_DIR)/5_trunk_pass.odb
+	$(call flow_run,trunks,$(OPENROAD_RUN) flow/lock_manager/trunks.tcl)
+
+# Detailed routing of the signal nets, with fill cells
+$(FLOW_STAMPS)/detail: FORCE $(FLOW_STAMPS)/trunks
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/trunks $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/detail.tcl flow/lib/trunks.tcl)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_STAMPS)/detail | $(FLOW_DIR)/5_trunks.odb
+	$(call flow_run,detail,$(OPENROAD_RUN) flow/lock_manager/detail.tcl)
 
 flow-route: $(FLOW_DIR)/5_route.odb
 
 # Final database, DEF and GDS
-$(FLOW_STAMPS)/finish: FORCE $(FLOW_STAMPS)/route
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/finish.tcl flow/lib/stream.py)
+$(FLOW_STAMPS)/finish: FORCE $(FLOW_STAMPS)/detail
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/detail $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/finish.tcl flow/lib/stream.py)
 
 $(FLOW_DIR)/final.gds: $(FLOW_STAMPS)/finish | $(FLOW_DIR)/5_route.odb
 	$(call flow_run,finish,$(OPENROAD_RUN) flow/lock_manager/finish.tcl)
@@ -128,8 +142,8 @@ flow-finish: $(FLOW_DIR)/final.gds
 # ECO round on the routed database, with its own extraction. It is not yet
 # part of the chain to GDS: its antenna round stopped with GRT-0232 in run
 # r10, so finish reads the routed database.
-$(FLOW_STAMPS)/eco: FORCE $(FLOW_STAMPS)/route
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/eco.tcl)
+$(FLOW_STAMPS)/eco: FORCE $(FLOW_STAMPS)/detail
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/detail $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/eco.tcl)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_STAMPS)/eco | $(FLOW_DIR)/5_route.odb
 	$(call flow_run,eco,$(OPENROAD_RUN) flow/lock_manager/eco.tcl)

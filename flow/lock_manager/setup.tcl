@@ -116,6 +116,17 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set top_supply_layer met5
 set route_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
+# While the trunks are routed, met1 and met2 stay open only within this
+# distance (um) of a trunk pin. With 0.8 um the trunks of run r23 found room
+# for every via stack, with no router marker.
+set trunk_window 0.8
+set trunk_blocked_layers {met1 met2}
+# Windows of two different trunks stop short of the midline between their
+# pins, with a blocked strip between them, but leave at least the last
+# figure round every pin for the contact's met1 pad (run r23: 0.3 left four
+# exceptions, 0.2 one, none at all left 67 router markers).
+set trunk_separation 0.2
+set trunk_window_least 0.2
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 50
 set routed_antenna_margin 10
