@@ -36,8 +36,8 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round
 trunk::release
 check_antennas -report_file $report_dir/5_route.antenna.rpt
 
-estimate_parasitics -global_routing
+# No timing summary here. This session has no global routes to estimate
+# from (EST-0026 on about 500 nets), and finish reports the extracted block.
 gate::constraints
 gate::supplies [list $power_net $ground_net]
-flow::report_timing_summary 5_route
 flow::save 5_route

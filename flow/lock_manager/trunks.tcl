@@ -19,19 +19,13 @@ foreach net $trunks {
     dict set before $net [llength [$net getITerms]]
 }
 if {[check_antennas -report_file $report_dir/5_trunk_pass.antenna.rpt] > 0} {
+    # Only the trunks keep their guides for the repair. Given a guide but no
+    # wire, a net is judged on a wire built from its guides, which put 404
+    # diodes on signal nets of run r25's first start.
+    trunk::take_guides
+    trunk::give_guides $trunks
     repair_antennas $diode_cell -iterations 1 -ratio_margin $routed_antenna_margin
-
-    # Without global routes in the session, the repair builds wires for
-    # every other net from its guides and leaves them in place.
-    set given {}
-    foreach net $trunks {
-        dict set given $net 1
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        if {![dict exists $given $net] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    trunk::give_guides [trunk::others $trunks]
 
     set repaired {}
     foreach net $trunks {
