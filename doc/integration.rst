@@ -10,11 +10,11 @@ given in the interface specification, and the inside of the block in the
 specification.
 
 Every figure that comes from a run of the flow is collected in the two
-tables of section Figures of release 1.1, and the pin tables are generated
-from the abstract of that release. Release 1.1 passes sign-off (SIGNOFF
-PASS), but the clock-net report, one of the project's own checks, still
-fails, so the block is not fully signed off. The report and the other open
-items are listed in section Open items.
+tables of section Figures of release 1.2, and the pin tables are generated
+from the abstract of that release. Release 1.2 is signed off. Its sign-off
+run passes (SIGNOFF PASS) and so does every one of the project's own checks,
+the clock-net report among them. The items that remain open are listed in
+section Open items.
 
 Views
 -----
@@ -81,7 +81,7 @@ becomes 5.0 ns plus the late clock arrival at the reference register.
 We checked the conversion by timing. The read-back times the netlist with the
 hand-off SDC and SPEF in plain OpenSTA. The worst setup and hold slack of each
 port, for rising and falling data, must equal the slack that the project SDC
-gives in the hand-off session within 1 ps (table Figures of release 1.1,
+gives in the hand-off session within 1 ps (table Figures of release 1.2,
 other).
 
 Timing models
@@ -112,7 +112,7 @@ Three points matter when the models are used at chip level:
 - A model has one clock-to-output delay, the late one, which OpenSTA also
   uses for hold. Hold at a receiver of the block outputs must be checked
   with the netlist and SPEF, or against the output hold slacks in table
-  Figures of release 1.1 (timing).
+  Figures of release 1.2 (timing).
 - Time the models with propagated clocks. With ideal clocks OpenSTA takes
   the clock-tree delay inside the block out of the arcs of the model.
 
@@ -120,18 +120,18 @@ Placement and routing
 ---------------------
 
 The block is a rectangle with its origin at the lower left corner. Its
-outline is in table Figures of release 1.1 (other). The signal pins are on
+outline is in table Figures of release 1.2 (other). The signal pins are on
 met3 at the west and east edges (0.80 by 0.30 um) and on met2 at the south
 edge (0.14 by 0.485 um). The clock pins are larger, 2.00 by 0.60 um for
 ``lk_clk`` and 0.28 by 2.00 um for ``hclk``. The north edge has no pin. The
 tables below are generated from the hand-off abstract by
 ``doc/pin_table.py``::
 
-    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.1" --update doc/integration.rst
+    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.2" --update doc/integration.rst
 
 .. pin tables begin
 
-.. list-table:: Signal pins, from the abstract of release 1.1
+.. list-table:: Signal pins, from the abstract of release 1.2
    :header-rows: 1
 
    * - Side
@@ -295,7 +295,7 @@ tables below are generated from the hand-off abstract by
      - met2
      - x 1453.37
 
-.. list-table:: Supply pins, from the abstract of release 1.1
+.. list-table:: Supply pins, from the abstract of release 1.2
    :header-rows: 1
 
    * - Net
@@ -369,7 +369,7 @@ Clocks
 Each clock has a separate tree inside the block, which the flow builds and
 balances itself (specification, section Clock trees). The insertion delay from
 each clock pin to the registers and SRAM clock pins, at each corner, is in
-table Figures of release 1.1 (timing). The clock tree of the chip should bring
+table Figures of release 1.2 (timing). The clock tree of the chip should bring
 each clock to the block pin early by the insertion delay of the block, so that
 the registers of the block are clocked together with those of its neighbours.
 
@@ -484,7 +484,7 @@ cycle in every bank, for 256 ``lk_clk`` cycles. ``acq_ready`` and
 ``rel_ready`` stay low until the clear is done. With the two synchronizer
 stages and the ready flop, ``acq_ready`` is first high in ``lk_clk`` cycle
 259 after the reset pin rises, which the gate-level four-state simulation
-of each run shows (table Figures of release 1.1, other). With ``hresetn`` high,
+of each run shows (table Figures of release 1.2, other). With ``hresetn`` high,
 a ``CTRL`` value written while the lock domain is in reset is in force when
 the clear ends. In scan mode both synchronizers are bypassed, and the
 tester drives the resets directly.
@@ -547,7 +547,7 @@ The IR drop is static, with each rail fed from its 130 met5 pin shapes as
 ideal sources. The limit of 3% of 1.8 V (54 mV) per rail holds for the sum of
 the drop in the chip up to the pins of the block and the drop inside the
 block. The chip grid may therefore drop at most 54 mV less the figure of the
-block at its pins (table Figures of release 1.1, other).
+block at its pins (table Figures of release 1.2, other).
 
 Grade
 -----
@@ -608,15 +608,15 @@ the 1.0 ns data limit (``[[timing.macro_pin]]`` in
 takes no pins (STA-0100). An integrator who reads the view of the kit
 unchanged will see those pins reported over their limit.
 
-Figures of release 1.1
+Figures of release 1.2
 ----------------------
 
-Release 1.1 is run r21, ``make signoff`` in a clean clone of commit
-da4cffb, which built every stage from synthesis on. All figures below come
+Release 1.2 is run r27, ``make signoff`` in a clean clone of commit
+d277037, which built every stage from synthesis on. All figures below come
 from that run, namely its hand-off views and their read-back, its whole
 sign-off run and its own checks. Corners are ss, tt and ff in that order.
 
-.. list-table:: Figures of release 1.1, timing
+.. list-table:: Figures of release 1.2, timing
    :header-rows: 1
 
    * - Figure
@@ -625,58 +625,58 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - ff_n40C_1v95
      - Source
    * - ``lk_clk`` insertion, late (min, mean, max)
-     - 2.843, 3.199, 3.310 ns
-     - 1.536, 1.717, 1.761 ns
-     - 1.058, 1.178, 1.214 ns
+     - 2.848, 3.210, 3.316 ns
+     - 1.541, 1.723, 1.776 ns
+     - 1.059, 1.181, 1.216 ns
      - ``make clock-skew``
    * - ``lk_clk`` insertion, early (min, mean, max)
-     - 2.400, 2.699, 2.790 ns
-     - 1.390, 1.553, 1.594 ns
-     - 0.958, 1.066, 1.098 ns
+     - 2.405, 2.707, 2.796 ns
+     - 1.394, 1.559, 1.607 ns
+     - 0.958, 1.068, 1.100 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, late (min, mean, max)
-     - 1.187, 1.204, 1.223 ns
-     - 0.615, 0.635, 0.653 ns
-     - 0.410, 0.429, 0.446 ns
+     - 1.192, 1.208, 1.226 ns
+     - 0.618, 0.637, 0.654 ns
+     - 0.412, 0.431, 0.447 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, early (min, mean, max)
-     - 1.008, 1.023, 1.039 ns
-     - 0.556, 0.574, 0.591 ns
-     - 0.371, 0.388, 0.404 ns
+     - 1.013, 1.026, 1.042 ns
+     - 0.559, 0.576, 0.591 ns
+     - 0.372, 0.390, 0.404 ns
      - ``make clock-skew``
    * - skew, late arrivals (``lk_clk``, ``hclk``)
-     - 0.467, 0.036 ns
-     - 0.226, 0.038 ns
-     - 0.155, 0.036 ns
+     - 0.468, 0.034 ns
+     - 0.235, 0.036 ns
+     - 0.157, 0.035 ns
      - ``make clock-skew``
    * - mean clock arrival, the budgets' origin (``lk_clk``, ``hclk``)
-     - 2.954, 1.114 ns
-     - 1.638, 0.605 ns
-     - 1.125, 0.409 ns
+     - 2.964, 1.118 ns
+     - 1.645, 0.607 ns
+     - 1.129, 0.410 ns
      - sign-off
    * - port registers' largest distance from the mean (``lk_clk``, ``hclk``)
      - 0.319, 0.017 ns
-     - 0.170, 0.019 ns
-     - 0.108, 0.018 ns
+     - 0.169, 0.018 ns
+     - 0.115, 0.018 ns
      - sign-off
    * - setup, ``func`` (worst, endpoints missing)
-     - +0.131 ns, none
-     - +3.141 ns
-     - +4.162 ns
+     - +0.143 ns, none
+     - +3.149 ns
+     - +4.166 ns
      - sign-off
    * - hold and removal, ``func``
-     - +0.242 ns
-     - +0.162 ns
-     - +0.079 ns
+     - +0.238 ns
+     - +0.164 ns
+     - +0.080 ns
      - sign-off
    * - setup and hold, ``shift``
-     - +4.557, +0.242 ns
-     - +8.587, +0.162 ns
-     - +10.017, +0.079 ns
+     - +4.485, +0.238 ns
+     - +8.549, +0.164 ns
+     - +10.013, +0.080 ns
      - sign-off
    * - data transition over 1.0 ns, both modes (pins, worst)
      - none, worst 0.595 ns
-     - none, worst 0.404 ns
+     - none, worst 0.403 ns
      - none, worst 0.282 ns
      - sign-off
    * - capacitance over the cells' limits, both modes
@@ -685,39 +685,39 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - none
      - sign-off
    * - port slacks, setup and hold: ``acq_*``, ``rel_*`` inputs
-     - +0.438, +0.231 ns
-     - +3.953, +0.197 ns
-     - +5.147, +0.098 ns
+     - +0.468, +0.221 ns
+     - +3.989, +0.182 ns
+     - +5.159, +0.095 ns
      - hand-off
    * - ``acq_ready``, ``rel_ready``
-     - +3.933, +1.705 ns
-     - +5.568, +0.851 ns
-     - +6.160, +0.501 ns
+     - +3.929, +1.712 ns
+     - +5.549, +0.869 ns
+     - +6.156, +0.505 ns
      - hand-off
    * - ``gnt_ready``
-     - +0.193, +1.285 ns
-     - +3.176, +0.783 ns
-     - +4.175, +0.471 ns
+     - +0.217, +1.248 ns
+     - +3.208, +0.742 ns
+     - +4.185, +0.452 ns
      - hand-off
    * - ``gnt_valid``, ``gnt_tag``
-     - +3.350, +1.613 ns
-     - +4.635, +0.788 ns
-     - +5.116, +0.472 ns
+     - +3.398, +1.626 ns
+     - +4.641, +0.810 ns
+     - +5.122, +0.479 ns
      - hand-off
    * - AHB-Lite inputs
-     - +4.546, +0.331 ns
-     - +7.509, +0.168 ns
+     - +4.533, +0.334 ns
+     - +7.507, +0.168 ns
      - +8.616, +0.083 ns
      - hand-off
    * - AHB-Lite outputs
-     - +8.944, +0.870 ns
-     - +9.779, +0.391 ns
-     - +10.019, +0.218 ns
+     - +8.942, +0.868 ns
+     - +9.774, +0.397 ns
+     - +10.015, +0.221 ns
      - hand-off
    * - ``scan_in``, ``scan_out`` (``func``)
-     - +3.826, +0.191 ns
-     - +5.526, +0.221 ns
-     - +6.096, +0.121 ns
+     - +3.810, +0.176 ns
+     - +5.500, +0.198 ns
+     - +6.093, +0.115 ns
      - hand-off
 
 The insertion delays are measured from the clock pin with the SDC's
@@ -726,11 +726,10 @@ hand-off sessions, on the finish stage's parasitics, in the functional mode.
 The AHB-Lite inputs leave out ``htrans[0]`` and ``hwdata[31:2]``, which the
 block does not read. The sign-off figures come from its own extraction, so
 they differ slightly from the hand-off's. For example, the hand-off
-session at ss gives ``gnt_ready`` a worst setup slack of +0.193 ns, while
-sign-off gives +0.131 ns for its path to the ``acq_ready`` flop, the worst
-setup path of the block at every corner.
+session at ss gives ``gnt_ready`` a worst setup slack of +0.217 ns, while
+sign-off gives +0.143 ns for the worst setup path of the block.
 
-.. list-table:: Figures of release 1.1, other
+.. list-table:: Figures of release 1.2, other
    :header-rows: 1
 
    * - Figure
@@ -740,25 +739,25 @@ setup path of the block at every corner.
      - 2864.88 by 1789.76 um (5.127 mm2)
      - abstract
    * - power at tt, ``workload`` activity
-     - 121.2 mW: SRAMs 83.7, sequential 15.6, clock 12.9, combinational
+     - 121.3 mW: SRAMs 83.7, sequential 15.6, clock 12.9, combinational
        9.0 (leakage 0.11 of these)
      - sign-off
    * - static IR drop
-     - ``VDD`` 0.343% (6.18 mV), ``VSS`` 0.326% (5.86 mV), both at the
+     - ``VDD`` 0.343% (6.18 mV), ``VSS`` 0.326% (5.87 mV), both at the
        waiter SRAMs
      - sign-off
    * - drop left to the chip at the block's pins
      - ``VDD`` 47.8 mV, ``VSS`` 48.1 mV
      - 54 mV less the above
    * - clock-pin slew at tt
-     - 134.77 ps, no pin of 4406 over 150 ps
+     - 135.07 ps, no pin of 4406 over 150 ps
      - sign-off
    * - antenna
      - no net over the ratio
      - sign-off
    * - clock trunks off met3 and met4
-     - 154 exceptions on 91 of 403 nets: 148 stretches of 5 to 133 um at
-       pins and 6 of 3 to 6 um away from any pin
+     - no exception on 403 nets; met1 244.7 um and met2 240.4 um in all,
+       in via stacks and pin access
      - ``clock_nets.txt``
    * - scan shift
      - 8 chains, 1,304 shifts, 6,026 bits compared, no mismatch
@@ -774,29 +773,20 @@ setup path of the block at every corner.
 Open items
 ----------
 
-The sign-off run of release 1.1 passed. The block is not fully signed off,
-because the clock-net report, one of the project's own checks, fails. The
-run and the own checks ended with these lines::
+The sign-off run of release 1.2 passed, and so did every one of the
+project's own checks. The run and the own checks ended with these lines::
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    clock_nets: FAIL 403 clock nets above the leaf level, 154 exceptions on 91 nets
-    own checks failed: clock-nets
+    clock_nets: PASS 403 clock nets above the leaf level, no exception
+    own checks passed: scan-shift four-state clock-nets clock-skew derate-check
 
-Every group of the sign-off passed. Setup and hold are met at every corner
-in both modes, with +0.131 ns of setup at ss and +0.079 ns of hold at ff as
-the smallest margins. Of the project's own checks, only the clock-net report
-fails. The open items are these:
+Setup and hold are met at every corner in both modes, with +0.143 ns of
+setup at ss and +0.080 ns of hold at ff as the smallest margins. The open
+items are these:
 
-- 91 of the 403 clock nets above the leaf level leave met3 and met4 where
-  the trunk rule does not allow it (154 exceptions in ``clock_nets.txt``).
-  148 are met1 and met2 stretches at a pin, 5 to 133 um long against the
-  5 um of pin access, and 6 lie away from any pin. They are on the nets of
-  the tree's inverters, its ``clkbuf_16`` buffers and the clock gates. No
-  net of a delay cell is among them. The longest stretch, 133.2 um, is on
-  ``clock_lk_clk_396_net``.
 - Every figure that involves an SRAM is an estimate (section SRAM models).
 - The power misses glitch power, and the SRAM power is an estimate.
 - Capture in scan mode is not constrained (section Test).
 
 The own checks of clock insertion and skew (every corner), scan shift,
-four-state reset and derates (ss and ff) pass on release 1.1.
+four-state reset and derates (ss and ff) pass on release 1.2.

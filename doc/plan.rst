@@ -622,7 +622,8 @@ While they are routed, and through the antenna rounds after them, every trunk
 stands as special wiring, a copy of its own wire, so that the router routes
 round the trunks and never rips one up. A trunk read back as an ordinary net
 was routed again on met1 and met2 when it had guides, and left with markers on
-its own jogs when it had none (run r23).
+its own jogs when it had none (run r23). Routed this way, release 1.2 has no
+exception in the clock-net report, where release 1.1 had 154.
 
 On this placement the clock-tree builder of the flow tools stacked its own
 levels and reached the last register only after 4.7 ns at the slow corner. The
@@ -635,7 +636,7 @@ Static IR drop must stay within 3% of 1.80 V (54 mV) on each rail, with each
 macro counted at 5 mW. Because the block is one flat level, the whole 3% is
 available to it. The ten macros take 50 mW, and the logic of about 22,000
 cells at 80 MHz adds an estimated 20 to 40 mW, fed from met5 pins on two
-edges. Sign-off of release 1.1 measured 121.2 mW at tt with the workload's
+edges. Sign-off of release 1.2 measured 121.3 mW at tt with the workload's
 activity (the SRAMs 83.7 mW of it, from their typical view) and a drop of
 0.343% on ``VDD``.
 

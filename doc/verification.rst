@@ -281,6 +281,14 @@ Results of the layout checks on run r07:
      - slow and fast
      - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
 
+On release 1.2 (run r27) every own check passed. The scan chains and
+the bits compared were those of release 1.1, without a mismatch. ``lk_clk``
+arrived at 2.848 to 3.316 ns at ss (skew 0.468 ns), 1.541 to 1.776 ns at
+tt and 1.059 to 1.216 ns at ff. The clock-net report found no exception on
+the 403 trunk nets. Their met1 and met2, 244.7 um and 240.4 um in all, are
+via stacks and pin access within 5 um of a pin. The self-tests were not
+rerun on that database, since ``make signoff`` does not run them.
+
 On release 1.1 (run r21) the scan shift and four-state runs, the derate
 check and the clock insertion and skew check passed at all corners. The
 chains held 4,406 scan flops, 620 or 619 on each ``lk_clk`` chain and 71 on
@@ -322,7 +330,9 @@ run r10 all 13 lines passed, among them::
 
 On release 1.1 all 13 lines passed again, with 537 cells in the GDS and
 an outline of 2864.88 x 1789.76 um, and the functional SDC's session at ss
-read a worst setup of +0.193 ns and a worst hold of +0.191 ns.
+read a worst setup of +0.193 ns and a worst hold of +0.191 ns. On release
+1.2 all 13 passed with the same cell count and outline, and that session
+read +0.217 ns and +0.176 ns.
 
 ``make handoff-selftest`` links the views into a scratch folder, replaces
 one at a time with a broken copy, and passes only when the read-back fails

@@ -261,3 +261,33 @@ sign-off run recorded.
      - 3 router markers; 0 antenna nets
      - 5.029
      - not counted
+   * - r25_trunks_held
+     - cba419c, d277037 (trials on one build of c415ccb with those changes; ``make signoff`` of cba419c stopped in detail)
+     - trunks held as special wiring; trunk antennas repaired in a stage of their own; detail and finish by hand; clock-net report on 5_route: no exception
+     - +0.221 (finish, flow's view)
+     - 0
+     - +0.005 (finish, flow's view)
+     - 0
+     - 0 router; 0 antenna nets
+     - 5.029
+     - not counted
+   * - r26 (record in release_1_2)
+     - d277037
+     - ``make signoff`` in a clean clone, SIGNOFF PASS with the ``lock`` group not applicable; own checks pass
+     - +0.143
+     - 0
+     - +0.080
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.029
+     - 21,576 and 5,015 diodes
+   * - release_1_2 (r27)
+     - d277037
+     - ``make signoff`` in a clean clone, SIGNOFF PASS; own checks pass, clock-net report with no exception on 403 nets
+     - +0.143
+     - 0
+     - +0.080
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.029
+     - 21,576 and 5,015 diodes

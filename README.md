@@ -6,92 +6,75 @@ it covers before its parity update, gets a grant when all of them are held,
 and releases them afterwards. Contending writers wait in first-in first-out
 chains per stripe. The block is closed on sky130hd at the long-life grade, at
 80 MHz (`lk_clk`), with an AHB-Lite register block on a 50 MHz fabric clock
-(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.1
-passes sign-off: its `make signoff` run (run r21) gives SIGNOFF PASS. It is
-not fully signed off, because the clock-net report, one of the project's own
-checks, still finds 154 stretches of clock trunk off met3 and met4.
+(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.2
+is signed off: its `make signoff` run (run r27) gives SIGNOFF PASS, and every
+one of the project's own checks passes, the clock-net report among them.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows the routed block of release 1.1: SRAMs in grey, the lock
+The picture shows the routed block of release 1.2: SRAMs in grey, the lock
 core in blue, the banks' read registers in green, the waiter unit in orange,
 the register block in red and clock cells in black. It is drawn by
 `make picture-routed` from the final database.
 
 ## Targets and results
 
-Release 1.1 is `make signoff`, run as the single target in a clean clone of
-commit da4cffb with an empty build folder (run r21, `runs/release_1_1.rst`).
+Release 1.2 is `make signoff`, run as the single target in a clean clone of
+commit d277037 with an empty build folder (run r27, `runs/release_1_2.rst`).
 It built every stage to GDS, the hand-off views and their read-back, the
-whole sign-off run and the own checks in 122 minutes, and ended with
+whole sign-off run and the own checks in 50 minutes, and ended with
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    own checks failed: clock-nets
+    own checks passed: scan-shift four-state clock-nets clock-skew derate-check
 
-`signoff/pending` holds only the project's own rows (the clock-net report and
-the cell count), so no sign-off miss is excused. SRAM timing rests on the
+`signoff/pending` holds one row of the project's own, the cell count, so no
+sign-off miss is excused. SRAM timing rests on the
 kit's typical-only views, so every slack that involves a macro is an
 estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | met (+0.131 ns) | r21 sign-off |
-| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.141 ns at tt) | r21 sign-off |
-| Hold at every corner, both modes | slack at least 0 | met (worst +0.079 ns at ff) | r21 sign-off |
-| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r21 sign-off and CI |
-| Requests accepted per cycle, collision-free | 1.0 | 1.0 | bench `workload`, r21 sign-off and CI |
-| Max transition on data | 1.0 ns | met (worst 0.595 ns at ss) | r21 sign-off |
-| Max capacitance | the cells' limits | met | r21 sign-off |
-| Clock-pin slew at tt (sign-off) | at most 150 ps | met (134.8 ps) | r21 sign-off |
-| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.319 ns at ss) | r21 sign-off |
-| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 2.843 to 3.310 ns at ss, at most 1.761 ns at tt and 1.214 ns at ff; `hclk` at most 1.223 ns at ss | r21, `make clock-skew` |
-| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.467 ns at ss, 0.226 ns at tt, 0.155 ns at ff; `hclk` 0.036 ns at ss | r21, `make clock-skew` |
-| Clock trunks on met3 and met4, double width and spacing | no exception | 154 exceptions on 91 of 403 nets, 148 of them met1 and met2 stretches of 5 to 133 um at pins (a miss) | r21, `make clock-nets` |
-| Static IR drop | within 3% per rail | 0.343% on VDD, 0.326% on VSS | r21 sign-off |
-| Power at tt, `workload` activity | (no target) | 121.2 mW, of which the SRAMs 83.7 mW (estimate) | r21 sign-off |
-| Routing | clean | clean | r21 sign-off |
-| Antennas | clean | clean | r21 sign-off |
-| DRC, LVS | clean | clean | r21 sign-off |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2864.88 x 1789.76 um (5.127 mm2), 1.601:1, 45.98% at the floorplan | r21 and CI |
-| Cells as placed | about 36,000 | 21,576 cells and 5,024 antenna diodes, 36,870 taps aside (see Status) | r21 |
-| Scan | full scan, eight chains | 4,406 scan flops, 7 chains of 619 or 620 on `lk_clk` and 71 on `hclk`, shifted clean | r21, `make scan-shift` |
-| Coverage | 90% of lines and branches | 100% of 816 lines, 100% of 304 branches | r21 sign-off and CI |
-| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r21 sign-off and CI |
+| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | met (+0.143 ns) | r27 sign-off |
+| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.149 ns at tt) | r27 sign-off |
+| Hold at every corner, both modes | slack at least 0 | met (worst +0.080 ns at ff) | r27 sign-off |
+| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r27 sign-off and CI |
+| Requests accepted per cycle, collision-free | 1.0 | 1.0 | bench `workload`, r27 sign-off and CI |
+| Max transition on data | 1.0 ns | met (worst 0.595 ns at ss) | r27 sign-off |
+| Max capacitance | the cells' limits | met | r27 sign-off |
+| Clock-pin slew at tt (sign-off) | at most 150 ps | met (135.1 ps) | r27 sign-off |
+| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.319 ns at ss) | r27 sign-off |
+| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 2.848 to 3.316 ns at ss, at most 1.776 ns at tt and 1.216 ns at ff; `hclk` at most 1.226 ns at ss | r27, `make clock-skew` |
+| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.468 ns at ss, 0.235 ns at tt, 0.157 ns at ff; `hclk` 0.034 ns at ss | r27, `make clock-skew` |
+| Clock trunks on met3 and met4, double width and spacing | no exception | no exception on 403 nets; trunk metal on met1 and met2 only in via stacks and pin access, 245 um and 240 um in all | r27, `make clock-nets` |
+| Static IR drop | within 3% per rail | 0.343% on VDD, 0.326% on VSS | r27 sign-off |
+| Power at tt, `workload` activity | (no target) | 121.3 mW, of which the SRAMs 83.7 mW (estimate) | r27 sign-off |
+| Routing | clean | clean | r27 sign-off |
+| Antennas | clean | clean | r27 sign-off |
+| DRC, LVS | clean | clean | r27 sign-off |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2864.88 x 1789.76 um (5.127 mm2), 1.601:1, 45.98% at the floorplan | r27 and CI |
+| Cells as placed | about 36,000 | 21,576 cells and 5,015 antenna diodes, 36,870 taps aside (see Status) | r27 |
+| Scan | full scan, eight chains | 4,406 scan flops, 7 chains of 619 or 620 on `lk_clk` and 71 on `hclk`, shifted clean | r27, `make scan-shift` |
+| Coverage | 90% of lines and branches | 100% of 816 lines, 100% of 304 branches | r27 sign-off and CI |
+| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r27 sign-off and CI |
 
-## Release 1.1
+## Release 1.2
 
-Closed at 1.1, against release 1.0 (run r16, `runs/release_1_0.rst`):
+Closed at 1.2, against release 1.1 (run r21, `runs/release_1_1.rst`):
 
-- Setup at ss, from -0.126 ns on 5 endpoints to +0.131 ns. The clock
-  stage's hold repair keeps the routing margin, so it no longer puts a
-  1.2 ns delay cell on the `acq_stripe[5]` pin ahead of the stripe adder.
-  The route stage repairs setup on its global routes, which took 0.45 ns
-  from the decide stage and the SRAM read paths. The waiter's 20-bit stripe
-  increment moved behind the replay buffer, out of the half cycle after
-  the context SRAM's read (runs r18 to r20).
-- Slew at ss, from 5 pins to none. A `buf_16` drives the `scan_mode` net
-  from its pin, and the route stage's last rounds repair to their margins
-  even when the global routes show no miss (runs r19 and r20).
-- The clock-net report, from 327 exceptions on 263 nets to 154 on 91. Each
-  delay cell of the matching is placed against its leaf, and every tree
-  cell is fixed after the clock stage, so that the route stage no longer
-  moves tree cells and reroutes their trunks (run r20).
+- The clock-net report, from 154 exceptions on 91 of 403 nets to none. The
+  router had run trunks on met1 and met2 wherever that was the shortest way
+  to a pin (run r22). The trunks are now routed on their own before any
+  signal net, with met1 and met2 blocked except in a small window round each
+  trunk pin. Trunks that break the antenna ratio get a diode and are routed
+  again alone. Every trunk is then held as special wiring while the signal
+  nets and their antenna rounds are routed, so the router never rips one up
+  (runs r23 to r25).
+- Nothing that release 1.1 closed was given back: setup at ss is +0.143 ns
+  (+0.131 ns at 1.1), hold at ff +0.080 ns (+0.079 ns), and routing,
+  antennas, DRC and LVS are clean.
 
-Open at 1.1, each in `signoff/pending` with its figure and cause:
+Open at 1.2, in `signoff/pending` with its figure and cause:
 
-- The clock-net report: 148 met1 and met2 stretches of 5 to 133 um at pins
-  of the tree's inverters, `clkbuf_16` buffers and clock gates, and 6 away
-  from any pin. The one case read in detail was an inverter whose input
-  trunk could not drop its via stack over the pin, where the output trunk's
-  met2 was. The trunks have had three rounds of work (the top-down tree of
-  run r10, the spine-facing node rule of release 1.0, and the delay-cell
-  placement and fixed tree cells of release 1.1), and the stretches at pins
-  remain. Runs r22 to r24 traced them to the router's free use of met1 and
-  met2 and routed the trunks first with those layers blocked outside the
-  pin windows: 6 exceptions, or 1 with the windows kept apart, on the
-  trunks alone. The later passes of run r24 rerouted the trunks (285
-  exceptions) and its finish stage failed, so the branch's route stage is
-  release 1.1's again (see runs/r23_trunks_routed_first.rst).
 - The cell count, below the plan's 36,000 because the function needs no
   more (see `doc/plan.rst`, section Sizes and margins).
 
@@ -104,7 +87,9 @@ Open at 1.1, each in `signoff/pending` with its figure and cause:
   Clock trees): a binary tree of inverters over branches and leaves, with a
   delay cell in front of each early leaf. The leaves are matched on global
   routes, each delay cell is placed against its leaf, and every tree cell
-  is fixed in place after the clock stage.
+  is fixed in place after the clock stage. The trunks are routed before the
+  signal nets, in the route and trunks stages, and held as special wiring
+  while the detail stage routes the rest.
 - The ECO stage (`make flow-eco`) extracts its own parasitics, but its
   rounds lost slack on runs r13 and r15 (full and incremental reroute), so
   it is not part of the chain to GDS.
