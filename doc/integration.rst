@@ -443,14 +443,15 @@ Resets
 ------
 
 Each domain has a separate active-low reset, asserted asynchronously and
-released through a two-stage synchronizer in that domain. The logic leaves
-reset on the second rising clock edge after the reset pin rises, so its clock
-must run at the release. The two resets may be applied in any order, together
-or alone, and a reset of one domain does not need the other. The chip must
-follow two rules. The scheduler must be reset together with ``lk_rst_n``,
-because a lock reset forgets all locks (interface specification, section
-Acquire, grant and release). ``hclk`` must run for at least two cycles while
-``hresetn`` is low.
+released through a two-stage synchronizer in that domain. The lock logic
+leaves reset on the second rising ``lk_clk`` edge after ``lk_rst_n`` rises,
+and the register logic runs from the fourth rising ``hclk`` edge after
+``hresetn`` rises, so each clock must run at the release. The two resets may
+be applied in any order, together or alone, and a reset of one domain does not
+need the other. The chip must follow two rules. The scheduler must be reset
+together with ``lk_rst_n``, because a lock reset forgets all locks (interface
+specification, section Acquire, grant and release). ``hclk`` must run for at
+least two cycles while ``hresetn`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -469,9 +470,11 @@ Acquire, grant and release). ``hclk`` must run for at least two cycles while
      - ``gnt_valid`` low until an acquire is granted
      - unchanged
    * - ``hrdata``, ``hreadyout``, ``hresp``
-     - ``hresp`` low, with the bus idle
-     - a transfer whose address phase falls in reset is held with
-       ``hreadyout`` low and then completes
+     - ``hrdata`` 0 and ``hresp`` low, and ``hreadyout`` high from the first
+       ``hclk`` edge after ``hresetn`` falls, with the bus idle
+     - a transfer whose address phase ends on or before the fourth ``hclk``
+       edge is held with ``hreadyout`` low, and a ``CTRL`` or ``STATUS``
+       access then completes on the sixth edge
      - the bus keeps running, with ``STATUS.LK_RESET`` at 1 and the
        counters at 0 while ``lk_rst_n`` is low
    * - ``scan_out``
@@ -482,12 +485,14 @@ Acquire, grant and release). ``hclk`` must run for at least two cycles while
 After ``lk_rst_n`` is released the lookup tables are cleared, one set per
 cycle in every bank, for 256 ``lk_clk`` cycles. ``acq_ready`` and
 ``rel_ready`` stay low until the clear is done. With the two synchronizer
-stages and the ready flop, ``acq_ready`` is first high in ``lk_clk`` cycle
-259 after the reset pin rises, which the gate-level four-state simulation
-of each run shows (table Figures of release 1.2, other). With ``hresetn`` high,
-a ``CTRL`` value written while the lock domain is in reset is in force when
-the clear ends. In scan mode both synchronizers are bypassed, and the
-tester drives the resets directly.
+stages and the ready flops, both are first high in ``lk_clk`` cycle 259 after
+the reset pin rises (``acq_ready`` only with ``ENABLE`` set). The gate-level
+four-state simulation of each run measures this cycle for ``acq_ready`` (table
+Figures of release 1.2, other). With ``hresetn`` high, a ``CTRL`` value
+written while the lock domain is in reset is in force when the clear ends. In
+scan mode both synchronizers are bypassed, and the tester drives the resets
+directly. The register logic then runs from the second ``hclk`` edge after
+``hresetn`` rises.
 
 Test
 ----

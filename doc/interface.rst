@@ -106,7 +106,9 @@ These rules are the requester's side of the contract, and the block does not
 check them:
 
 - A tag has at most one acquire outstanding, from the transfer of the
-  acquire to the release of its range.
+  acquire to the transfer of the release of its range, that cycle included.
+  The next acquire of the tag transfers one cycle after the release at the
+  earliest.
 - Only the requester that was granted a range releases it, and it releases
   the same range that it acquired, after the grant.
 - The scheduler is reset together with ``lk_rst_n``, because a reset of the
@@ -176,16 +178,18 @@ set, slot or port.
        ``LAST_DROP`` records its stripe and the tag of the release. The other
        stripes of the same release are released as usual.
    * - ``gnt_ready`` low
-     - Grants wait in the grant queue (8 entries) in the order in which they
-       were decided. When the queue cannot take more, acquires and waiters
-       that might be granted wait, and ``acq_ready`` stays low.
+     - Grants wait in the grant queue in the order in which they were
+       decided. Acquires are taken until the acquires in flight and the
+       queued grants fill the 8 places of the queue, which is 8 acquires from
+       an empty queue. ``acq_ready`` then stays low, and a replay waits until
+       a grant leaves.
    * - ``ENABLE`` cleared while traffic runs
-     - ``acq_ready`` falls within 8 ``lk_clk`` cycles of the AHB write when
-       ``STATUS.CTRL_BUSY`` reads 0 before the write, and within 20 cycles
-       when an earlier control word is still crossing. Acquires
-       already accepted complete, and releases, wake-ups and grants go on
-       until the block drains. Setting ``ENABLE`` again reopens the acquire
-       port.
+     - ``acq_ready`` falls within 8 ``lk_clk`` cycles of the ``hclk`` edge
+       that ends the data phase of the write when ``STATUS.CTRL_BUSY`` reads
+       0 before the write, and within 20 cycles when an earlier control word
+       is still crossing. Acquires already accepted complete, and releases,
+       wake-ups and grants go on until the block drains. Setting ``ENABLE``
+       again reopens the acquire port.
    * - More than 512 waits since reset
      - Waiter slots are reused through the free list. Nothing is seen at the
        ports.
@@ -194,15 +198,22 @@ Resets
 ~~~~~~
 
 Each domain has a separate reset, which is asserted asynchronously and
-released through a two-stage synchronizer. The logic leaves reset on the
-second rising clock edge after the reset input rises. No port accepts a
-transfer while the logic behind it is in reset or still clearing its tables.
+released through a two-stage synchronizer. The lock logic leaves reset on the
+second rising ``lk_clk`` edge after ``lk_rst_n`` rises. The register logic
+runs from the fourth rising ``hclk`` edge after ``hresetn`` rises, because the
+slave waits for a second synchronizer stage so that every synchronizer of the
+domain holds a sampled value. With ``scan_mode`` high both reset synchronizers
+are bypassed, so the lock logic leaves reset as ``lk_rst_n`` rises and the
+register logic runs from the second ``hclk`` edge. No port accepts a transfer
+while the logic behind it is in reset or still clearing its tables.
 
 A reset of the lock domain alone (``lk_rst_n`` low) forgets all locks, waiters
 and queued requests, and zeroes the event counters. ``acq_ready``,
 ``rel_ready`` and ``gnt_valid`` are low during the reset and while the lookup
-tables are cleared afterwards (256 cycles), and then ``acq_ready`` and
-``rel_ready`` rise. Grants that were queued are lost. The register block keeps
+tables are cleared afterwards (256 cycles). ``acq_ready`` and ``rel_ready``
+are then both first high in ``lk_clk`` cycle 259 after ``lk_rst_n`` rises,
+the cycle that follows the 259th rising edge (``acq_ready`` only with
+``ENABLE`` set). Grants that were queued are lost. The register block keeps
 running. ``STATUS.LK_RESET`` reads 1 and counter registers read 0 until the
 lock domain is out of reset, and the control word is sent to the lock domain
 again when its reset ends. While ``hresetn`` is high, the lock side takes that
@@ -217,9 +228,13 @@ reset value, and the control word is sent to the lock domain again when the
 reset ends. ``ENABLE`` is then 1 on both sides. Lock traffic is not
 interrupted and the event counters keep their values. ``hclk`` must run for at
 least two cycles while ``hresetn`` is low. An AHB transfer whose address phase
-falls while the register logic is still in reset, such as one in the first
-cycle after ``hresetn`` rises, is held with ``hreadyout`` low and completes
-once the register logic is out of reset.
+ends on or before the edge from which the register logic runs is held with
+``hreadyout`` low and is performed once the logic runs. A ``CTRL`` or
+``STATUS`` access held in this way completes two edges after that edge (the
+sixth edge in functional mode) with the right data. For example, a ``STATUS``
+read whose address phase ends on edge 1, 2, 3 or 4 after ``hresetn`` rises
+gets 4, 3, 2 or 1 wait states, and one whose address phase ends on edge 5 or
+later gets none.
 
 AHB-Lite registers
 ------------------
@@ -228,10 +243,10 @@ The register block is an AHB-Lite slave with 32-bit registers. A write of any
 size other than a word (``hsize`` not 2), and an access to an address that is
 not listed, gets the two-cycle ERROR response and changes nothing. Addresses
 are decoded in full, and an unaligned address such as 0x01 is not listed. A
-write to a read-only register is ignored with an OKAY response. ``CTRL`` and
-``STATUS`` answer with no wait state. A read of a counter takes a snapshot
-from the lock domain, which holds ``hreadyout`` low for a few cycles of both
-clocks.
+write to a read-only register is ignored with an OKAY response. Once the
+register logic runs (section Resets), ``CTRL`` and ``STATUS`` answer with no
+wait state. A read of a counter takes a snapshot from the lock domain, which
+holds ``hreadyout`` low for a few cycles of both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +266,7 @@ clocks.
      - ``STATUS``
      - read
      - 0x00000002 while the lock domain is in reset
-     - bit 0 ``READY`` (lookup tables cleared, lock side accepting); bit 1
+     - bit 0 ``READY`` (lookup tables cleared, whatever ``ENABLE``); bit 1
        ``LK_RESET`` (lock domain in reset); bit 2 ``CTRL_BUSY`` (a control word
        is on its way to the lock domain)
    * - 0x10
@@ -298,7 +313,9 @@ clocks.
      - ``LAST_DROP``
      - read
      - 0
-     - bits 29:8 the last dropped stripe, bits 7:0 the tag of its release
+     - bits 29:8 the last dropped stripe, bits 7:0 the tag of its release.
+       When one release drops several stripes, the first of them in range
+       order is recorded.
    * - 0x34
      - ``WAITERS``
      - read
@@ -306,6 +323,10 @@ clocks.
      - waiter slots in use now (0 to 512)
 
 Event counters are 32 bits wide and wrap. ``CLEAR`` zeroes all counters,
-``PEAK_WAITERS`` and ``LAST_DROP`` at once. Counts are taken at these points:
-``ACQUIRES`` and ``RELEASES`` at the port transfer, ``GRANTS`` at the grant
-transfer, and the others when the operation is decided in the pipeline.
+``PEAK_WAITERS`` and ``LAST_DROP`` at once, and does not change ``WAITERS``.
+After a clear, ``PEAK_WAITERS`` counts from the waiter slots in use at that
+moment. A counter read sees the clear once ``STATUS.CTRL_BUSY`` reads 0, and
+an earlier read may return the count from before the clear. Counts are taken
+at these points: ``ACQUIRES`` and ``RELEASES`` at the port transfer,
+``GRANTS`` at the grant transfer, and the others when the operation is decided
+in the pipeline.

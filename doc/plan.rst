@@ -263,7 +263,7 @@ last younger operation whose read missed its write has compared. With one
 operation per cycle the window holds ``WINDOW_DEPTH`` = 7 operations, the
 smallest depth that sustains one operation per cycle. The architecture plan
 counted 8 because it forwarded everything at decide, one stage later. A depth
-from 6 to 12 is allowed.
+from 7 to 12 is allowed, and a depth below 7 stops elaboration.
 
 For example, take an acquire A of stripe 0x100 issued in cycle 1 and an
 acquire B of the same stripe issued in cycle 3. B reads the macro at the end
@@ -326,8 +326,8 @@ Grant queue
 Grants leave in decide order through an 8-entry queue at the east edge, and
 the output register of the queue drives ``gnt_valid`` and ``gnt_tag``. An
 acquire holds its place from issue (cycle 1) until its grant transfers (cycle
-7). Six acquires in flight and the one issuing need seven places, and the
-eighth is a spare for a replay.
+7). Six acquires in flight and the one issuing need seven places, and while
+``gnt_ready`` is high the eighth is a spare for a replay.
 
 Memories
 --------
@@ -397,7 +397,6 @@ operation per cycle, four reservations are always in flight.
 
 A deeper window would only add entries whose writes the macros already hold.
 ``WINDOW_DEPTH`` therefore stays at 7 and is not raised to reach a cell count.
-A scratch stress run at depth 6 granted one stripe twice, as expected.
 
 Run 3 synthesized 15,112 cells with 4,354 flops, and placement with scan and
 repair gave 17,697 cells (taps aside), about half of the 36,000 cells targeted
