@@ -11,7 +11,7 @@ include tests/sim.mk
 include tests/layout.mk
 include tests/handoff.mk
 
-.PHONY: help bench mutants coverage early ci ci-function signoff own-checks clean picture picture-routed
+.PHONY: help bench mutants coverage early ci ci-function depth-guard signoff own-checks clean picture picture-routed
 
 help:
 	@echo "make bench      testbench runs through signoff (design, bench)"
@@ -40,7 +40,24 @@ early: ci-place
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-ci: ci-function early
+ci: ci-function depth-guard early
+
+# A window depth below 7 must stop elaboration; 7 and 12 must elaborate
+DEPTH_DIR := $(BUILD)/depth
+DEPTH_READ = yosys -p "read_slang --top lm_window -G DEPTH=$(1) rtl/lm_pkg.sv rtl/lm_window.sv"
+
+depth-guard:
+	@mkdir -p $(DEPTH_DIR)
+	@for depth in 7 12; do \
+		$(call DEPTH_READ,$$depth) > $(DEPTH_DIR)/depth_$$depth.log 2>&1 || \
+			{ tail -5 $(DEPTH_DIR)/depth_$$depth.log; echo "depth-guard: FAIL depth $$depth does not elaborate"; exit 1; }; \
+	done
+	@if $(call DEPTH_READ,6) > $(DEPTH_DIR)/depth_6.log 2>&1; then \
+		echo "depth-guard: FAIL depth 6 elaborates"; exit 1; \
+	fi
+	@grep -q "DEPTH 6 is below 7" $(DEPTH_DIR)/depth_6.log || \
+		{ tail -5 $(DEPTH_DIR)/depth_6.log; echo "depth-guard: FAIL depth 6 stopped without the depth message"; exit 1; }
+	@echo "depth-guard: PASS depth 6 stops elaboration, 7 and 12 elaborate"
 
 # Project checks, each run whatever the others give
 OWN_CHECKS := scan-shift four-state clock-nets clock-skew derate-check

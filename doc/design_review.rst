@@ -157,6 +157,10 @@ Second reading
        set never frees a way and a retry waits forever.
      - serious
      - After 1024 cycles of requests waiting for room, ``acq_ready`` is held
-       low until no retry is left, so the chains drain and free the ways.
+       low until every request that met a full set since is granted, so the
+       chains drain and free the ways. A request keeps counting while it
+       waits in a chain, because it can meet the full set again when woken.
      - ``full_sets`` (tags 1 to 4 contend for two stripes of a set, tag 5
-       waits for a third); message model
+       waits for a third; seven requesters on two full sets restarting two
+       cycles after each release; four requesters on a third stripe of a set
+       kept full by six); message model

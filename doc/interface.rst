@@ -130,7 +130,9 @@ The block accepts one acquire or release per cycle while no stripe collides.
 Acquires and releases share one issue slot. When both ports are busy, they
 take turns in pairs. After an acquire has issued while a release, a replay or
 an internal operation waited, ``acq_ready`` falls for one cycle, and the freed
-slot goes to the waiting operation.
+slot goes to the waiting operation. It does not fall when no acquire
+transfers in that cycle, because the next slot is then already free, unless
+two operations wait. A lone release among acquires therefore costs no cycle.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -171,8 +173,12 @@ set, slot or port.
        the same stripe or way, either of them may take it first.
    * - Requests have waited for room in a set for 1024 cycles, without their
        number falling to zero in between
-     - ``acq_ready`` stays low until no request is waiting for room in a set.
-       Chains then drain, entries are freed and every retry completes.
+     - A request waits for room from the first time it meets a full set until
+       it is granted, also while it is woken, in flight or waiting in a
+       chain. ``acq_ready`` stays low until every such request is granted.
+       Chains then drain, entries are freed and every such request is
+       granted, at most 1024 cycles and the drain after it first met a full
+       set.
    * - Release of a stripe that is not locked
      - That stripe is dropped. It changes nothing, ``DROPPED`` counts it, and
        ``LAST_DROP`` records its stripe and the tag of the release. The other

@@ -149,11 +149,18 @@ first, and start again from their first stripe. A retry that meets a full set
 again goes back to the end of the list.
 
 A retry can lose the freed way to a newer acquire again and again. To bound
-this, a counter measures how long requests have been waiting for room without
-the number of such requests falling to zero. After 1024 cycles ``acq_ready``
-is held low until each such request has either been granted or joined a chain.
-Holders keep releasing, chains drain without newcomers, entries are freed, and
-the retries complete.
+this, a request counts as waiting for room from the decide in which it first
+meets a full set until the decide in which it is granted. It keeps counting
+while it is a woken retry in flight, while it waits in a chain and while it is
+a woken waiter in flight, because a request that joins a chain below a full
+set can meet that set again when it is woken. The waiter unit marks the
+request's waiter slot, which the request keeps for that whole time. A counter
+measures how long the number of counted requests has stayed above zero. After
+1024 cycles ``acq_ready`` is held low until that number is zero again, that is
+until every counted request has been granted. Holders keep releasing, chains
+drain without newcomers, entries are freed, and every counted request is
+granted. Its wait after it first meets a full set is therefore at most the
+1024 cycles and the drain of the chains.
 
 Pipeline
 --------
@@ -221,7 +228,14 @@ set only when the next cycle's slot and the resources that the acquire may
 need (a waiter slot, a place in the grant queue) are certain. Among the other
 operations, a head update goes first, and releases and replays take turns.
 When an acquire issues while another operation waits, ``acq_ready`` falls for
-one cycle, so that the slot two cycles later is free for the waiting one.
+one cycle, so that the slot two cycles later is free for the waiting one. It
+falls only if the next slot is not already free. That slot is free when no
+acquire transfers in the current cycle, and it then serves the waiting
+operation, so ``acq_ready`` stays high unless two operations wait (a head
+update, a release and a replay count as one each, and a release queue holding
+two releases counts as two). When both ports are busy, acquires and releases
+therefore take turns in pairs, and a lone release among acquires takes a slot
+that an acquire leaves free, without costing one.
 
 Resources are reserved at issue and returned one cycle after decide if
 unused:

@@ -17,7 +17,9 @@ Testbench runs
      - What it covers
    * - ``workload``
      - sustained collision-free acquires and releases; prints
-       ``requests_per_cycle`` and the grant latency
+       ``requests_per_cycle`` and the grant latency. Then acquires in every
+       cycle with one release every 4 to 16 cycles, where the ports must take
+       one request per cycle
    * - ``ordering``
      - review findings 1 to 3 and second-reading case 1, distances 1 to 10
        on one stripe and one set, first-in first-out chains, a held stripe
@@ -27,7 +29,9 @@ Testbench runs
        full grant queue, ``gnt_ready`` toggling
    * - ``full_sets``
      - findings 6 and 7 in every bank, hand-back, the retry guard,
-       second-reading cases 2 and 4
+       second-reading cases 2 and 4, and two 20,000-cycle runs in which
+       requesters restart at once and keep sets full (seven on two sets, ten
+       on one), where every request must be granted within 1300 cycles
    * - ``registers``
      - the register map, ERROR responses, ``CLEAR``, dropped releases and
        ``LAST_DROP``, ``ENABLE`` cleared while traffic runs
@@ -80,7 +84,7 @@ against the RTL.
      - the bank field is not used for retries, which start from their first
        stripe
    * - retry turn set back to bank 0 by every replay-list fetch
-       (``lm_waiter.sv``, line 453)
+       (``lm_waiter.sv``, line 454)
      - it changes only which of two retries of different banks is granted
        first, which the interface leaves free
 

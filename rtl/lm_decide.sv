@@ -240,8 +240,8 @@ module lm_decide
     assign context_write = (op.kind == OP_ACQUIRE) && (probe_wait || probe_retry);
     assign slot_taken = (op.kind == OP_ACQUIRE) && (probe_wait || probe_retry);
     assign slot_free = (op.kind == OP_REPLAY) && probe_grant;
-    assign retry_enter = probe_retry && !((op.kind == OP_REPLAY) && op.retry);
-    assign retry_leave = (op.kind == OP_REPLAY) && op.retry && (probe_grant || probe_wait);
+    assign retry_enter = probe_retry;
+    assign retry_leave = (op.kind == OP_REPLAY) && probe_grant;
 
     // reservations
     assign grant_unused = op.valid && op.grant_reserved && !probe_grant;

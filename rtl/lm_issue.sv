@@ -26,6 +26,7 @@ module lm_issue
     input  logic [1:0]             release_count,
     input  logic [TAG_BITS-1:0]    release_tag,
     input  logic [STRIPE_BITS-3:0] release_upper_next,
+    input  logic                   release_followed,
     output logic                   release_pop,
 
     // replay buffer
@@ -297,21 +298,30 @@ module lm_issue
     // certain. At most one operation issues in the coming cycle, so one grant
     // place is kept for it, and every acquire in flight may still take a slot.
     logic [3:0] grant_used_next;
+    logic [1:0] kinds_waiting;
     logic       others_waiting;
+    logic       several_waiting;
+    logic       turn_needed;
     logic       slot_certain;
     logic       grant_certain;
 
     assign grant_used_next = grant_used + {3'd0, grant_reserve} - {3'd0, grant_unused} - {3'd0, grant_sent};
     assign grant_certain = grant_used_next <= 4'(GRANT_PLACES - 2);
     assign slot_certain = slots_ready > ({1'b0, acquires_in_flight} + {3'd0, issue_acquire} + {3'd0, acquire_accept});
-    assign others_waiting = head_valid || release_valid || replay_valid;
+    assign kinds_waiting = {1'b0, head_valid} + {1'b0, release_valid} + {1'b0, replay_valid};
+    assign others_waiting = kinds_waiting != '0;
+    assign several_waiting = (kinds_waiting > 2'd1) || release_followed;
+
+    // An acquire that issues while others wait closes the port for one cycle.
+    // When no acquire is accepted now, the next slot is already free, so the
+    // port closes only if more than one operation waits for it.
+    assign turn_needed = issue_acquire && others_waiting && (acquire_accept || several_waiting);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acq_ready <= 1'b0;
         end else begin
-            acq_ready <= open && enable && !hold_acquires && grant_certain && slot_certain
-                         && !(issue_acquire && others_waiting);
+            acq_ready <= open && enable && !hold_acquires && grant_certain && slot_certain && !turn_needed;
         end
     end
 

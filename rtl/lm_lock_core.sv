@@ -55,6 +55,7 @@ module lm_lock_core
     logic [1:0]             release_count;
     logic [TAG_BITS-1:0]    release_tag;
     logic [STRIPE_BITS-3:0] release_upper_next;
+    logic                   release_followed;
     logic                   release_pop;
 
     lm_release_queue u_release_queue (
@@ -71,6 +72,7 @@ module lm_lock_core
         .head_count (release_count),
         .head_tag   (release_tag),
         .head_upper_next(release_upper_next),
+        .head_followed(release_followed),
         .pop        (release_pop)
     );
 
@@ -116,6 +118,7 @@ module lm_lock_core
         .release_count (release_count),
         .release_tag   (release_tag),
         .release_upper_next(release_upper_next),
+        .release_followed(release_followed),
         .release_pop   (release_pop),
         .replay_valid  (replay_valid),
         .replay_slot   (replay_slot),

@@ -21,6 +21,7 @@ module lm_release_queue
     output logic [1:0]             head_count,
     output logic [TAG_BITS-1:0]    head_tag,
     output logic [STRIPE_BITS-3:0] head_upper_next,
+    output logic                   head_followed,
     input  logic                   pop
 );
 
@@ -80,6 +81,7 @@ module lm_release_queue
     end
 
     assign head_valid = used != '0;
+    assign head_followed = used > (POINTER_BITS + 1)'(1);
     assign {head_stripe, head_count, head_tag, head_upper_next} = head;
 
 endmodule

@@ -59,6 +59,7 @@ module lm_waiter
     localparam int WAKE_PLACES = 6;
     localparam int REPLAY_PLACES = 2;
     localparam int RETRY_PATIENCE = 1024;
+    localparam int SLOTS = 1 << SLOT_BITS;
 
     // macros
     logic                 context_read_enable;
@@ -583,19 +584,43 @@ module lm_waiter
         end
     end
 
-    // slots in use and the retry guard
-    logic [9:0]  retry_waiting;
-    logic [10:0] retry_age;
-
+    // slots in use
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             waiters_in_use <= '0;
+        end else begin
+            waiters_in_use <= waiters_in_use + {9'd0, stage_slot_taken} - {9'd0, stage_slot_free};
+        end
+    end
+
+    // Retry guard. A request counts from the first full set it meets until
+    // its grant, also while it waits in a chain, because a woken waiter can
+    // meet the same full set again. The mark is kept by slot, which the
+    // request holds for that whole time.
+    logic [SLOTS-1:0] room_marked;
+    logic             room_mark_set;
+    logic             room_mark_clear;
+    logic [9:0]       retry_waiting;
+    logic [10:0]      retry_age;
+
+    assign room_mark_set = stage_retry_enter && !room_marked[stage_slot];
+    assign room_mark_clear = stage_retry_leave && room_marked[stage_slot];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            room_marked <= '0;
+        end else if (room_mark_set || room_mark_clear) begin
+            room_marked[stage_slot] <= room_mark_set;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             retry_waiting <= '0;
             retry_age <= '0;
             hold_acquires <= 1'b0;
         end else begin
-            waiters_in_use <= waiters_in_use + {9'd0, stage_slot_taken} - {9'd0, stage_slot_free};
-            retry_waiting <= retry_waiting + {9'd0, stage_retry_enter} - {9'd0, stage_retry_leave};
+            retry_waiting <= retry_waiting + {9'd0, room_mark_set} - {9'd0, room_mark_clear};
             if (retry_waiting == '0) begin
                 retry_age <= '0;
                 hold_acquires <= 1'b0;

@@ -36,6 +36,12 @@ module lm_window
     // entries 6 to DEPTH+1 are decided; 2 to 5 are in flight
     localparam int DECIDED = DEPTH - 4;
 
+    // The compare stage searches the operations decided two to four cycles
+    // earlier, so fewer than three decided entries would drop one of them.
+    if (DEPTH < 7) begin : g_depth_check
+        $error("lm_window: DEPTH %0d is below 7, the least that keeps every decided write", DEPTH);
+    end
+
     op_t stage3;
     op_t stage4;
     op_t stage5;

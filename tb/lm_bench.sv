@@ -37,6 +37,9 @@ package lm_bench_pkg;
     localparam int STARVATION_BOUND = 1300;
     localparam int GUARD_CYCLES = 1024;
 
+    // length of the runs in which requesters keep sets full
+    localparam int FULL_SET_RUN = 20000;
+
     // A woken waiter must not wait on the wakes of other banks for longer
     // than this, however busy they are.
     localparam int WAKE_BOUND = 1000;
@@ -1027,6 +1030,64 @@ package lm_bench_pkg;
             end
             wait_drained();
             check_counters();
+
+            for (int period = 4; period <= 16; period++)
+                lone_releases(period);
+        endtask
+
+        // Acquires in every cycle and one release every period cycles. The
+        // issue slots must all be used, so the ports take one request per
+        // cycle.
+        task lone_releases(int period);
+            int held[$];
+            int tag;
+            int window;
+            longint start_cycle;
+            longint start_count;
+            longint taken;
+            longint cycles;
+
+            for (int index = 0; index < 16; index++) begin
+                tag = free_tag();
+                send_acquire(tag, fresh_stripe(0), 0, -1, 1'b1);
+                held.push_back(tag);
+            end
+            foreach (held[index])
+                wait_granted(held[index]);
+
+            window = 10 * period;
+            lone_steps(period, 2 * period, held);
+            start_cycle = cycle;
+            start_count = board.counts.acquires + board.counts.releases;
+            lone_steps(period, window, held);
+            taken = board.counts.acquires + board.counts.releases - start_count;
+            cycles = cycle - start_cycle;
+            $display("lone release every %0d cycles: %0d requests in %0d cycles", period, taken, cycles);
+            if (taken < cycles - 1)
+                board.error($sformatf("with a release every %0d cycles the ports took %0d requests in %0d cycles",
+                                      period, taken, cycles));
+
+            wait_accepted();
+            foreach (board.outstanding[tag]) begin
+                wait_granted(tag);
+                send_release(tag);
+            end
+            wait_drained();
+        endtask
+
+        task lone_steps(int period, int steps, ref int held[$]);
+            int tag;
+            int count;
+            for (int step = 0; step < steps; step++) begin
+                while (acq_queue.size() < 3) begin
+                    tag = free_tag();
+                    count = $urandom_range(3);
+                    send_acquire(tag, fresh_stripe(count), count, -1, 1'b1);
+                end
+                if (step % period == 0)
+                    send_release(held.pop_front(), cycle + 1);
+                lk_wait(1);
+            end
         endtask
 
         // ------------------------------------------------------------------
@@ -1442,9 +1503,55 @@ package lm_bench_pkg;
             end
         endtask
 
+        // Acquires its range again a few cycles after each release transfers,
+        // with the release due a few cycles after each grant.
+        task cycler(int tag, stripe_t stripe, int count, int hold_min, int hold_max, int gap_min, int gap_max);
+            while (looping) begin
+                send_acquire(tag, stripe, count, $urandom_range(hold_max, hold_min));
+                while (tag_busy[tag])
+                    lk_wait(1);
+                lk_wait($urandom_range(gap_max, gap_min));
+            end
+        endtask
+
+        // every request of the tags since the given cycle was granted within
+        // the bound, and each tag was granted at least once
+        function void expect_bounded_waits(int tags[$], longint since, int bound);
+            int grants[int];
+            longint longest;
+            longint wait_cycles;
+            longest = 0;
+            foreach (tags[index])
+                grants[tags[index]] = 0;
+            foreach (board.history[index]) begin
+                if (board.history[index].accept_cycle < since || !grants.exists(int'(board.history[index].tag)))
+                    continue;
+                if (board.history[index].grant_cycle < 0)
+                    wait_cycles = cycle - board.history[index].accept_cycle;
+                else
+                    wait_cycles = board.history[index].grant_cycle - board.history[index].accept_cycle;
+                if (board.history[index].grant_cycle >= 0)
+                    grants[int'(board.history[index].tag)]++;
+                if (wait_cycles > longest)
+                    longest = wait_cycles;
+                if (wait_cycles > bound)
+                    board.error($sformatf("%s accepted in cycle %0d waited %0d cycles, over %0d",
+                                          board.history[index].name(), board.history[index].accept_cycle,
+                                          wait_cycles, bound));
+            end
+            foreach (grants[tag]) begin
+                if (grants[tag] == 0)
+                    board.error($sformatf("tag 0x%02h never granted", tag));
+                $display("full set: tag 0x%02h granted %0d times", tag, grants[tag]);
+            end
+            $display("full set: longest wait %0d cycles", longest);
+        endfunction
+
         task test_full_sets();
             lm_request request;
             int holder;
+            int tags[$];
+            longint since;
 
             start_case("review finding 6: five acquires against one full set, in each bank");
             for (int bank = 0; bank < 4; bank++) begin
@@ -1627,6 +1734,53 @@ package lm_bench_pkg;
             expect_guard(request);
             looping = 1'b0;
             send_release(8'h05);
+            wait_drained();
+            check_counters();
+
+            // Sets 232 of banks 2 and 3 stay full most of the time. Tag 0x45
+            // meets the full set at 0x0c8323 after each restart, and used to
+            // join a chain on 0x0c8322 between guard holds for ever.
+            start_case("second review 4: seven requesters on two full sets, each restarting two cycles after its release");
+            set_exact(1'b0);
+            looping = 1'b1;
+            since = cycle;
+            tags = '{8'h40, 8'h41, 8'h42, 8'h43, 8'h44, 8'h45, 8'h46};
+            fork
+                cycler(8'h40, 22'h0a19bb, 1, 12, 12, 2, 2);
+                cycler(8'h41, 22'h0b4cee, 3, 12, 12, 2, 2);
+                cycler(8'h42, 22'h0c8322, 1, 12, 12, 2, 2);
+                cycler(8'h43, 22'h0a19b8, 3, 12, 12, 2, 2);
+                cycler(8'h44, 22'h0b4cef, 3, 12, 12, 2, 2);
+                cycler(8'h45, 22'h0c8322, 3, 12, 12, 2, 2);
+                cycler(8'h46, 22'h0a19ba, 2, 12, 12, 2, 2);
+            join_none
+            lk_wait(FULL_SET_RUN);
+            expect_bounded_waits(tags, since, STARVATION_BOUND);
+            looping = 1'b0;
+            wait_drained();
+            check_counters();
+
+            // Two stripes of bank 1, set 0x66 pass between three requesters
+            // each, so the set is full, and four requesters need the third.
+            start_case("second review 4: four requesters on a third stripe of a set that two busy stripes keep full");
+            looping = 1'b1;
+            since = cycle;
+            tags = '{8'h50, 8'h51, 8'h52, 8'h53, 8'h54, 8'h55, 8'h56, 8'h57, 8'h58, 8'h59};
+            fork
+                cycler(8'h50, stripe_of(1, 8'h66, 1), 0, 2, 6, 2, 6);
+                cycler(8'h51, stripe_of(1, 8'h66, 1), 0, 2, 6, 2, 6);
+                cycler(8'h52, stripe_of(1, 8'h66, 1), 0, 2, 6, 2, 6);
+                cycler(8'h53, stripe_of(1, 8'h66, 2), 0, 2, 6, 2, 6);
+                cycler(8'h54, stripe_of(1, 8'h66, 2), 0, 2, 6, 2, 6);
+                cycler(8'h55, stripe_of(1, 8'h66, 2), 0, 2, 6, 2, 6);
+                cycler(8'h56, stripe_of(1, 8'h66, 3) - 1, 1, 2, 6, 2, 6);
+                cycler(8'h57, stripe_of(1, 8'h66, 3) - 1, 1, 2, 6, 2, 6);
+                cycler(8'h58, stripe_of(1, 8'h66, 3) - 1, 1, 2, 6, 2, 6);
+                cycler(8'h59, stripe_of(1, 8'h66, 3) - 1, 1, 2, 6, 2, 6);
+            join_none
+            lk_wait(FULL_SET_RUN);
+            expect_bounded_waits(tags, since, STARVATION_BOUND);
+            looping = 1'b0;
             wait_drained();
             check_counters();
         endtask
