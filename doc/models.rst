@@ -31,6 +31,14 @@ order. A requester sends an acquire, takes its grant and sends its release,
 and it may send its next acquire while that release is still waiting to be
 decided.
 
+A request waits for room from the first time it meets a full set until it is
+granted, also while it is in a chain or in flight as a woken waiter. While
+the starvation guard is raised no requester can send an acquire, and the
+guard is dropped only when no request waits for room. The 1024-cycle patience
+is counted in full sets instead of cycles. The guard can be raised at any step
+while a request waits for room, and it is raised at the latest at the second
+full set met since the last step in which no request waited.
+
 A message that the receiver does not expect stops the check. Such messages are
 a grant to a requester that is not waiting, a release of a stripe that is not
 locked or not held by the sender, and a replay or retry of a request that is
@@ -59,9 +67,9 @@ not in the right list.
        no release can fire. From every state there is a way to a state in
        which no request is waiting (rumur's ``liveness``).
    * - Starvation
-     - With the 1024-cycle guard, a retry is turned away by a full set fewer
-       than eight times. The guard is forced in this model once some retry
-       has met a full set twice.
+     - With the guard, a request is turned away by a full set fewer than
+       eight times before its grant. The design reaches five (a run with the
+       limit at five fails and one at six passes).
 
 Pipeline model
 --------------
@@ -113,12 +121,13 @@ a way to a state with no waiting request.
 Results
 -------
 
-The figures are from one ``make model`` on two threads. A variant changes one
-constant of the model with ``sed`` and must fail with the message given, which
-shows that the rule it removes is needed. For a failing run the states are
-those explored until the error, which varies a little with the threads. The
-time includes the liveness proof, which takes about two thirds of the
-``pipeline`` run.
+The figures are from runs of ``make model`` on two threads. The pipeline rows
+come from an earlier run, because ``lock_pipeline.m`` has not changed since. A
+variant changes constants of the model with ``sed`` and must fail with the
+message given, which shows that the rule it removes is needed. For a failing
+run the states are those explored until the error, which varies a little with
+the threads. The time includes the liveness proof, which takes about two
+thirds of the ``pipeline`` run.
 
 .. list-table::
    :header-rows: 1
@@ -134,13 +143,13 @@ time includes the liveness proof, which takes about two thirds of the
      - no error
      - 110,945
      - 472,375
-     - 18
+     - 16
    * - ``protocol_guard``
-     - retry bounces counted, guard forced after two
+     - bounces counted, guard on
      - no error
-     - 284,006
-     - 1,118,718
-     - 49
+     - 283,483
+     - 1,023,916
+     - 40
    * - ``pipeline``
      - none
      - no error
@@ -150,15 +159,22 @@ time includes the liveness proof, which takes about two thirds of the
    * - ``protocol_no_hand_back``
      - a replay that meets a full set keeps its stripes
      - deadlock
-     - 13,120
-     - 47,911
+     - 12,202
+     - 43,976
      - 1
    * - ``protocol_no_guard``
-     - retry bounces counted, no guard
+     - bounces counted, no guard
      - a retry turned away eight times
-     - 714,078
-     - 2,589,025
-     - 61
+     - 1,854,647
+     - 5,829,584
+     - 117
+   * - ``protocol_guard_ends_at_chain``
+     - two requesters, guard on, a request stops waiting for room when it
+       joins a chain
+     - a retry turned away eight times
+     - 6,495
+     - 17,369
+     - 0
    * - ``pipeline_stale_next``
      - ``has_waiters`` never cleared at the release, head update decides
        between clearing and the next link
@@ -173,7 +189,7 @@ time includes the liveness proof, which takes about two thirds of the
      - 189
      - 0
 
-Neither model found a fault in the design as specified.
+Neither model finds a fault in the design.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -236,18 +252,45 @@ is granted after tag 5 releases.
 Retry overtaken without end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In ``protocol_no_guard`` requester 1 (range 2-3) meets a full set and waits
-for room. Whenever the holder of stripe 0 releases, the retry is woken, but a
-new acquire of range 0-1 issues before the retry and takes the freed way. The
-trace repeats this until the retry has been turned away eight times. With the
-guard, the acquire port closes and the retry gets the next freed way once the
-accepted acquires have drained.
+In ``protocol_no_guard`` a requester with range 2-3 meets a full set and waits
+for room. Whenever the holder of stripe 0 or 4 releases, the retry is woken,
+but a new acquire of range 0-1 or 3-4 issues before the retry and takes the
+freed way. The trace repeats this until the retry has been turned away eight
+times. With the guard, the acquire port closes and the retry gets the next
+freed way once the accepted acquires have drained.
 
 Testbench case: tags 1 and 2 lock 0x1FFFD and 0x5FFFD, and tag 3 acquires
 0x20001 and meets the full set. Tags 1 and 4 then release and acquire 0x1FFFD
 in turn with no gap, so that each freed way is taken again at once. Within
 1024 cycles plus the drain, ``acq_ready`` must fall and stay low, tag 3 must
 be granted, and the port must open again.
+
+Guard that ends when a retry joins a chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``protocol_guard_ends_at_chain`` restores the earlier end condition, under
+which a request stopped waiting for room when it joined a chain. Two
+requesters are enough to break it. Requester A (range 3-4) is retried while B
+holds stripe 3, joins the chain of 3 and stops waiting for room. B's release
+hands 3 to A, and B's next request (range 2-3) locks stripe 2 and waits
+behind A. A's replay then finds the set full with stripes 0 and 2, gives 3 to
+B and goes back to the retry list. B's release of range 0-1 wakes A, but B
+acquires 0-1 again before A's retry, which finds 3 held and joins the chain
+once more. Each round turns A away once in 11 steps, and the patience starts
+again at every chain join, so the guard does not hold B off. The trace has 87
+steps and ends at the eighth turn. With the design rule, A still waits for
+room while it is in the chain, the guard is raised at the latest at its second
+full set and stays on, and B cannot acquire until A has been granted.
+
+Testbench case (``full_sets``): tags 0x62 and 0x63 lock 0x1FFFD to 0x20000
+and 0x5FFFD, and tag 0x61 acquires 0x20000 to 0x20001 and meets the full set
+at 0x20001. Tags 0x62 to 0x65 then release as soon as they are granted and
+acquire those ranges again at once, so that tag 0x61 moves between the retry
+list and the chain of 0x20000. Tag 0x61 must be granted within 1300 cycles of
+its acquire. At the block's timing this case does not loop, and tag 0x61 is
+granted after 1089 cycles with the earlier rule too. The two cases of the
+same run with seven and ten requesters on full sets do loop under the earlier
+rule, and they are the ones that show the fault on the RTL.
 
 What the models leave out
 -------------------------
@@ -259,8 +302,8 @@ case that a pair cannot show, and it multiplied the states by more than ten,
 which took the run past five minutes. The grant is taken and the release sent
 in one step of the requester, because the lock manager sees no difference
 between a held range and a grant on its way. Ingress queues, the grant queue,
-the ready-slot buffer and the free list are not modelled, and the guard is
-forced after two bounces instead of after 1024 cycles.
+the ready-slot buffer and the free list are not modelled, and the guard counts
+its patience in full sets as described above.
 
 The pipeline model has one bank and therefore no hand-back (a woken waiter
 holds its only stripe and is granted without probing) and no guard. Releases

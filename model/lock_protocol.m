@@ -15,6 +15,9 @@ const
   GUARD_BOUNCES: 2;
   BOUNCE_LIMIT: 8;
 
+  -- a request waits for room from its first full set until its grant
+  ROOM_UNTIL_GRANT: true;
+
 type
   Requester: scalarset(REQUESTERS);
   Stripe: 0..STRIPES-1;
@@ -22,6 +25,7 @@ type
   Count: 1..2;
   Position: 0..2;
   Bounces: 0..BOUNCE_LIMIT;
+  Age: 0..GUARD_BOUNCES;
   Place: enum { AWAY, INGRESS, CHAIN, RETRY, REPLAY };
   Side: enum { IDLE, WAITING };
 
@@ -46,7 +50,10 @@ var
   -- replay list and retry lists
   replay: List;
   retry: array[Bank] of List;
+
+  -- starvation guard and its patience
   guard: boolean;
+  age: Age;
 
   -- waiter context, one slot for each requester
   first: array[Requester] of Stripe;
@@ -201,7 +208,16 @@ begin
       position[r] := 0;
     endif;
     place[r] := RETRY;
-    room[r] := true;
+    if GUARD then
+      room[r] := true;
+    endif;
+    if GUARD & !guard then
+      age := age + 1;
+      if age = GUARD_BOUNCES then
+        guard := true;
+        age := 0;
+      endif;
+    endif;
     if TRACK_BOUNCES & bounces[r] < BOUNCE_LIMIT then
       bounces[r] := bounces[r] + 1;
     endif;
@@ -217,11 +233,12 @@ begin
     holder[first[r] + j] := r;
     j := j + 1;
   endwhile;
-  room[r] := false;
-  bounces[r] := 0;
 
   -- held stripe: join its chain
   if blocked then
+    if !ROOM_UNTIL_GRANT then
+      room[r] := false;
+    endif;
     for w: Requester do
       if place[w] = CHAIN then
         if first[w] + position[w] = s then
@@ -254,12 +271,16 @@ begin
   grant[r] := true;
   place[r] := AWAY;
   undefine position[r];
+  room[r] := false;
+  bounces[r] := 0;
 end;
 
+-- The patience restarts whenever no request waits for room.
 procedure SettleGuard();
 begin
-  if guard & !AnyRoomWaiter() then
+  if !AnyRoomWaiter() then
     guard := false;
+    age := 0;
   endif;
 end;
 
@@ -275,6 +296,7 @@ begin
   undefine replay;
   undefine retry;
   guard := false;
+  age := 0;
   for r: Requester do
     undefine next[r];
     undefine first[r];
@@ -306,7 +328,6 @@ end;
 ruleset r: Requester; f: Stripe; c: Count do
   rule "acquire"
     side[r] = IDLE & Offered(f, c) & !guard
-    & !(GUARD & TRACK_BOUNCES & exists w: Requester do bounces[w] >= GUARD_BOUNCES endexists)
   ==>
   begin
     side[r] := WAITING;
@@ -397,11 +418,15 @@ ruleset b: Bank do
   end;
 endruleset;
 
+-- The patience can run out at any step while a request waits for room. It
+-- runs out at the latest at the GUARD_BOUNCES-th full set since no request
+-- waited, so that a run cannot put the guard off for ever.
 rule "starvation guard"
   GUARD & !guard & AnyRoomWaiter()
 ==>
 begin
   guard := true;
+  age := 0;
 end;
 
 -- Ownership

@@ -41,5 +41,6 @@ $(eval $(call model_run,pipeline,lock_pipeline,,No error found))
 # Variants that must fail
 $(eval $(call model_run,protocol_no_hand_back,lock_protocol,-e 's/^  HAND_BACK: true;/  HAND_BACK: false;/',no request waits while nothing can move))
 $(eval $(call model_run,protocol_no_guard,lock_protocol,-e 's/^  TRACK_BOUNCES: false;/  TRACK_BOUNCES: true;/',a retry is not turned away without end))
+$(eval $(call model_run,protocol_guard_ends_at_chain,lock_protocol,-e 's/^  TRACK_BOUNCES: false;/  TRACK_BOUNCES: true;/' -e 's/^  GUARD: false;/  GUARD: true;/' -e 's/^  ROOM_UNTIL_GRANT: true;/  ROOM_UNTIL_GRANT: false;/' -e 's/^  REQUESTERS: 4;/  REQUESTERS: 2;/',a retry is not turned away without end))
 $(eval $(call model_run,pipeline_stale_next,lock_pipeline,-e 's/^  CLEAR_SINGLE: true;/  CLEAR_SINGLE: false;/',updated words differ from the reference))
 $(eval $(call model_run,pipeline_window_8,lock_pipeline,-e 's/^  LAST: 9;/  LAST: 8;/',decide uses a read captured on the edge of a write))

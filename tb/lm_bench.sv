@@ -1783,6 +1783,35 @@ package lm_bench_pkg;
             looping = 1'b0;
             wait_drained();
             check_counters();
+
+            // The message model's trace: tag 0x61 meets the full set at
+            // 0x20001 and moves between the retry list and the chain of
+            // 0x20000, which the cycling ranges hold in turn.
+            start_case("message model: a retry that joins a chain between full sets");
+            send_acquire(8'h62, 22'h01FFFD, 3, -1, 1'b1);
+            send_acquire(8'h63, 22'h05FFFD, 0, -1, 1'b1);
+            wait_granted(8'h62);
+            wait_granted(8'h63);
+            send_acquire(8'h61, 22'h020000, 1, 0);
+            wait_acquired(8'h61);
+            request = board.outstanding[8'h61];
+            looping = 1'b1;
+            send_release(8'h62);
+            send_release(8'h63);
+            wait_released(8'h62);
+            wait_released(8'h63);
+            fork
+                cycler(8'h62, 22'h01FFFD, 3, 0, 0, 0, 0);
+                cycler(8'h63, 22'h05FFFD, 0, 0, 0, 0, 0);
+                cycler(8'h64, 22'h01FFFD, 3, 0, 0, 0, 0);
+                cycler(8'h65, 22'h05FFFD, 0, 0, 0, 0, 0);
+            join_none
+            wait_granted(8'h61, STARVATION_BOUND + 10);
+            tags = '{8'h61};
+            expect_bounded_waits(tags, request.accept_cycle, STARVATION_BOUND);
+            looping = 1'b0;
+            wait_drained();
+            check_counters();
         endtask
 
         // ------------------------------------------------------------------
