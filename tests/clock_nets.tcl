@@ -182,6 +182,147 @@ proc stretches {shapes} {
     return [dict values $totals]
 }
 
+# Boxes of a via on the trunk layers, with the corner of its bounding box
+proc via_boxes {via} {
+    global via_cache trunk_layer_of
+    if {![info exists via_cache($via)]} {
+        set extent [$via getBBox]
+        set boxes {}
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {[info exists trunk_layer_of($layer)]} {
+                lappend boxes [list $trunk_layer_of($layer) [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set via_cache($via) [list [$extent xMin] [$extent yMin] $boxes]
+    }
+    return $via_cache($via)
+}
+
+# A placed via is stored as its bounding box, so the boxes are moved by the
+# offset of that box from the via's own.
+proc placed_via {via x0 y0 kind} {
+    lassign [via_boxes $via] origin_x origin_y boxes
+    set dx [expr {$x0 - $origin_x}]
+    set dy [expr {$y0 - $origin_y}]
+    set shapes {}
+    foreach item $boxes {
+        lassign $item layer bx0 by0 bx1 by1
+        lappend shapes [list $layer $kind [expr {$bx0 + $dx}] [expr {$by0 + $dy}] [expr {$bx1 + $dx}] [expr {$by1 + $dy}]]
+    }
+    return $shapes
+}
+
+# Metal of a net on the trunk layers, as {layer kind x0 y0 x1 y1}, from its
+# wire and its special wiring
+proc layer_shapes {net} {
+    global trunk_layer_of
+    set shapes {}
+    set prefix [expr {[$net getSigType] in {POWER GROUND} ? "power " : ""}]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getVia]
+                    }
+                    lappend shapes {*}[placed_via $via [$box xMin] [$box yMin] "${prefix}via"]
+                } elseif {[info exists trunk_layer_of([$shape cget -layer])]} {
+                    lappend shapes [list $trunk_layer_of([$shape cget -layer]) "${prefix}wire" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                lappend shapes {*}[placed_via $via [$box xMin] [$box yMin] "${prefix}via"]
+            } elseif {[info exists trunk_layer_of([$box getTechLayer])]} {
+                lappend shapes [list $trunk_layer_of([$box getTechLayer]) "${prefix}wire" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Trunk shapes grown by the layer's limit, filed by tile
+proc file_trunk_shape {net layer kind x0 y0 x1 y1} {
+    global trunk_shapes near tile limit_of
+    set limit $limit_of($layer)
+    set index [llength $trunk_shapes]
+    lappend trunk_shapes [list $net $kind $x0 $y0 $x1 $y1]
+    for {set tx [expr {($x0 - $limit) / $tile}]} {$tx <= ($x1 + $limit) / $tile} {incr tx} {
+        for {set ty [expr {($y0 - $limit) / $tile}]} {$ty <= ($y1 + $limit) / $tile} {incr ty} {
+            lappend near($layer,$tx,$ty) $index
+        }
+    }
+}
+
+# Clearance from one shape of another net to the trunk shapes of its tiles.
+# Returns whether a trunk shape of another net shares a tile with it.
+proc measure {owner name kind layer bx0 by0 bx1 by1} {
+    global trunk_shapes near tile limit_of closest close_pairs
+    set limit $limit_of($layer)
+    set measured 0
+    set seen {}
+    for {set tx [expr {$bx0 / $tile}]} {$tx <= $bx1 / $tile} {incr tx} {
+        for {set ty [expr {$by0 / $tile}]} {$ty <= $by1 / $tile} {incr ty} {
+            if {![info exists near($layer,$tx,$ty)]} {
+                continue
+            }
+            foreach index $near($layer,$tx,$ty) {
+                if {[dict exists $seen $index]} {
+                    continue
+                }
+                dict set seen $index 1
+                lassign [lindex $trunk_shapes $index] net trunk_kind ax0 ay0 ax1 ay1
+                if {$net eq $owner} {
+                    continue
+                }
+                set measured 1
+                set gx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+                set gy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+                if {$gx >= $limit || $gy >= $limit} {
+                    continue
+                }
+                set clearance [expr {$gx > 0 && $gy > 0 ? sqrt($gx * $gx + $gy * $gy) : max($gx, $gy)}]
+                if {$clearance >= $limit} {
+                    continue
+                }
+                incr close_pairs
+
+                # Middle of the gap, or of the overlap along an axis
+                if {$gx > 0} {
+                    set x [expr {$ax1 < $bx0 ? ($ax1 + $bx0) / 2.0 : ($bx1 + $ax0) / 2.0}]
+                } else {
+                    set x [expr {(max($ax0, $bx0) + min($ax1, $bx1)) / 2.0}]
+                }
+                if {$gy > 0} {
+                    set y [expr {$ay1 < $by0 ? ($ay1 + $by0) / 2.0 : ($by1 + $ay0) / 2.0}]
+                } else {
+                    set y [expr {(max($ay0, $by0) + min($ay1, $by1)) / 2.0}]
+                }
+                set key [list $net $name $layer]
+                if {![info exists closest($key)] || $clearance < [lindex $closest($key) 0]} {
+                    set closest($key) [list $clearance $x $y $trunk_kind $kind]
+                }
+            }
+        }
+    }
+    return $measured
+}
+
 if {[catch {
     read_db $database
     set block [ord::get_db_block]
@@ -206,13 +347,14 @@ if {[catch {
 # Report
 set handle [open $report_file w]
 puts $handle "Clock nets above the leaf level in $database"
-puts $handle "Trunks on [join $trunk_layers { and }] at ${trunk_factor}x the technology's width and spacing, with pin access stretches up to $access_length um"
+puts $handle "Trunks on [join $trunk_layers { and }] at ${trunk_factor}x the technology's width and spacing, with pin access stretches up to $access_length um and clearance to other nets measured"
 puts $handle ""
 puts $handle [format "%-7s %-62s %-20s %-18s %-5s %10s %9s" clock net driver rule layer length_um width_um]
 
 set exceptions {}
 set summary {}
 set mixed 0
+set trunks {}
 foreach net [dict keys $clock_of] {
     set clock [dict get $clock_of $net]
     set above 0
@@ -239,6 +381,7 @@ foreach net [dict keys $clock_of] {
     }
     set name [$net getName]
     dict incr summary "$clock nets"
+    lappend trunks $net
 
     # Non-default rule
     set rule [$net getNonDefaultRule]
@@ -307,6 +450,108 @@ foreach net [dict keys $clock_of] {
     }
 }
 
+# Clearance on the trunk layers
+set limits {}
+foreach layer_name $trunk_layers {
+    set layer [$tech findLayer $layer_name]
+    set trunk_layer_of($layer) $layer_name
+    set limit_of($layer_name) [expr {round($trunk_factor * [$layer getSpacing])}]
+    lappend limits [format "%.2f um" [expr {$limit_of($layer_name) / $dbu}]]
+}
+set limits [join [lsort -unique $limits] " or "]
+set tile [expr {round(10.0 * $dbu)}]
+set trunk_shapes {}
+set close_pairs 0
+set other_shapes 0
+set measured_shapes 0
+if {[llength $trunks] && [catch {
+    foreach net $trunks {
+        foreach shape [layer_shapes $net] {
+            file_trunk_shape $net {*}$shape
+        }
+    }
+    if {![llength $trunk_shapes]} {
+        error "no trunk shape on [join $trunk_layers { or }]"
+    }
+
+    # Wires and special wiring of every net
+    foreach net [$block getNets] {
+        set name [$net getName]
+        foreach shape [layer_shapes $net] {
+            lassign $shape layer kind x0 y0 x1 y1
+            incr other_shapes
+            incr measured_shapes [measure $net $name $kind $layer $x0 $y0 $x1 $y1]
+        }
+    }
+
+    # Port pins
+    foreach bterm [$block getBTerms] {
+        set owner [$bterm getNet]
+        set name [expr {$owner eq "NULL" ? [$bterm getName] : [$owner getName]}]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {[info exists trunk_layer_of($layer)]} {
+                    incr other_shapes
+                    incr measured_shapes [measure $owner $name "port pin" $trunk_layer_of($layer) [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+
+    # Instance pins, of masters with pins on the trunk layers
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![info exists pins_on_trunk_layers($master)]} {
+            set pins_on_trunk_layers($master) 0
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        if {[info exists trunk_layer_of([$box getTechLayer])]} {
+                            set pins_on_trunk_layers($master) 1
+                        }
+                    }
+                }
+            }
+        }
+        if {!$pins_on_trunk_layers($master)} {
+            continue
+        }
+        set kind [expr {[$master isBlock] ? "macro pin" : "cell pin"}]
+        foreach iterm [$inst getITerms] {
+            set owner [$iterm getNet]
+            set name [expr {$owner eq "NULL" ? "[$inst getName]/[[$iterm getMTerm] getName]" : [$owner getName]}]
+            foreach item [$iterm getGeometries] {
+                lassign $item layer box
+                if {[info exists trunk_layer_of($layer)]} {
+                    incr other_shapes
+                    incr measured_shapes [measure $owner $name $kind $trunk_layer_of($layer) [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    if {!$other_shapes} {
+        error "no shape of another net on [join $trunk_layers { or }]"
+    }
+} message]} {
+    puts $handle "\nclearance: not measured, $message"
+    close $handle
+    fail "clearance not measured: $message"
+}
+
+# One exception per trunk net, other net and layer, closest first
+set clearances {}
+foreach key [array names closest] {
+    lassign $key net name layer
+    lappend clearances [list [$net getName] $name $layer {*}$closest($key)]
+}
+foreach item [lsort -real -index 3 $clearances] {
+    lassign $item trunk name layer clearance x y trunk_kind kind
+    lappend exceptions [format "%s: %s clearance %.2f um to %s at (%.2f, %.2f), under %.2f um (trunk %s to %s)" \
+        $trunk $layer [expr {$clearance / $dbu}] $name [expr {$x / $dbu}] [expr {$y / $dbu}] \
+        [expr {$limit_of($layer) / $dbu}] $trunk_kind $kind]
+}
+
 # Summary and verdict
 puts $handle ""
 set trunk_nets 0
@@ -326,11 +571,16 @@ if {$mixed} {
     puts "$mixed of them also drive registers or macros directly"
     puts $handle "$mixed of them also drive registers or macros directly"
 }
+if {[llength $trunks]} {
+    set line "clearance: [llength $trunk_shapes] trunk shapes on [join $trunk_layers { and }] measured against $measured_shapes shapes of other nets (of $other_shapes on those layers), $close_pairs under $limits"
+    puts $handle $line
+    puts $line
+}
 set failing_nets {}
 foreach exception $exceptions {
     dict set failing_nets [lindex [split $exception :] 0] 1
 }
-set verdict "$trunk_nets clock nets above the leaf level, [llength $exceptions] exceptions on [dict size $failing_nets] nets"
+set verdict "$trunk_nets clock nets above the leaf level, clearance measured, [llength $exceptions] exceptions on [dict size $failing_nets] nets"
 puts $handle ""
 puts $handle $verdict
 foreach exception $exceptions {
@@ -352,4 +602,4 @@ if {[llength $exceptions]} {
     }
     fail $verdict
 }
-puts "clock_nets: PASS $trunk_nets clock nets above the leaf level, no exception"
+puts "clock_nets: PASS $trunk_nets clock nets above the leaf level, clearance measured, no exception"

@@ -9,7 +9,7 @@ LAYOUT_RUN = $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 export FLOW_DIR LAYOUT_DIR
 
 .PHONY: layout-checks clock-nets clock-skew derate-check
-.PHONY: layout-selftest clock-nets-selftest clock-nets-pin-selftest clock-skew-selftest derate-selftest
+.PHONY: layout-selftest clock-nets-selftest clock-nets-pin-selftest clock-nets-clearance-selftest clock-skew-selftest derate-selftest
 
 layout-checks: clock-nets clock-skew derate-check
 
@@ -35,7 +35,7 @@ derate-check:
 
 # Self-tests on bad inputs
 
-layout-selftest: clock-nets-selftest clock-nets-pin-selftest clock-skew-selftest derate-selftest
+layout-selftest: clock-nets-selftest clock-nets-pin-selftest clock-nets-clearance-selftest clock-skew-selftest derate-selftest
 
 # The folder must exist before a recipe runs, because make writes a recipe's
 # $(file) output when it expands the recipe, ahead of the first line.
@@ -91,6 +91,7 @@ foreach iterm [$$net getITerms] {
     }
 }
 lassign [$$cell getLocation] x y
+$$cell setPlacementStatus PLACED
 $$cell setLocation [expr {$$x + 40 * [[ord::get_db_tech] getDbUnitsPerMicron]}] $$y
 set handle [open $(LAYOUT_BAD)/moved.net w]
 puts $$handle [$$net getName]
@@ -111,6 +112,138 @@ clock-nets-pin-selftest: | $(LAYOUT_BAD)
 	else \
 		tail -5 $(LAYOUT_BAD)/clock_nets_moved.log; \
 		echo "clock-nets-pin-selftest: FAIL the check did not list $$(cat $(LAYOUT_BAD)/moved.net) away from any pin"; exit 1; \
+	fi
+
+# Wire of a new net 0.45 um beside an lk_clk trunk
+# The wire runs along the middle half of a long trunk segment, away from the
+# via enclosures at its ends. A segment is passed over when any metal of its
+# trunk on that layer comes nearer to the wire than 0.45 um.
+define layout_plant_wire
+source flow/lock_manager/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/trunks.tcl
+read_db $(FLOW_DIR)/final.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set gap [expr {round(0.45 * [$$tech getDbUnitsPerMicron])}]
+set least_length [expr {round(10.0 * [$$tech getDbUnitsPerMicron])}]
+
+proc layer_boxes {net layer} {
+    set boxes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $$paths begin [$$net getWire]
+    while {[$$paths getNextPath $$path]} {
+        while {[$$paths getNextShape $$shape]} {
+            set box [$$shape cget -shape]
+            if {![$$box isVia]} {
+                if {[$$shape cget -layer] eq $$layer} {
+                    lappend boxes [list [$$box xMin] [$$box yMin] [$$box xMax] [$$box yMax]]
+                }
+                continue
+            }
+            set via [$$box getTechVia]
+            if {$$via eq "NULL"} {
+                set via [$$box getVia]
+            }
+            set dx [expr {[$$box xMin] - [[$$via getBBox] xMin]}]
+            set dy [expr {[$$box yMin] - [[$$via getBBox] yMin]}]
+            foreach via_box [$$via getBoxes] {
+                if {[$$via_box getTechLayer] eq $$layer} {
+                    lappend boxes [list [expr {[$$via_box xMin] + $$dx}] [expr {[$$via_box yMin] + $$dy}] \
+                        [expr {[$$via_box xMax] + $$dx}] [expr {[$$via_box yMax] + $$dy}]]
+                }
+            }
+        }
+    }
+    return $$boxes
+}
+
+proc clearance {a boxes} {
+    lassign $$a ax0 ay0 ax1 ay1
+    set least ""
+    foreach b $$boxes {
+        lassign $$b bx0 by0 bx1 by1
+        set gx [expr {max(0, $$bx0 - $$ax1, $$ax0 - $$bx1)}]
+        set gy [expr {max(0, $$by0 - $$ay1, $$ay0 - $$by1)}]
+        set distance [expr {$$gx > 0 && $$gy > 0 ? sqrt($$gx * $$gx + $$gy * $$gy) : max($$gx, $$gy)}]
+        if {$$least eq "" || $$distance < $$least} {
+            set least $$distance
+        }
+    }
+    return $$least
+}
+
+# Straight trunk segments, met4 ahead of met3, longest first
+set tree [flow::clock_nets_of [list [[$$block findBTerm lk_clk] getNet]]]
+set segments {}
+foreach net [trunk::nets] {
+    if {$$net ni $$tree} {
+        continue
+    }
+    foreach rank {0 1} layer_name {met4 met3} {
+        set layer [$$tech findLayer $$layer_name]
+        foreach box [layer_boxes $$net $$layer] {
+            lassign $$box x0 y0 x1 y1
+            set length [expr {max($$x1 - $$x0, $$y1 - $$y0)}]
+            if {$$length >= $$least_length} {
+                lappend segments [list $$rank [expr {-$$length}] $$net $$layer $$box]
+            }
+        }
+    }
+}
+set segments [lsort -integer -index 0 [lsort -integer -index 1 $$segments]]
+
+set planted [odb::dbNet_create $$block clearance_probe]
+foreach segment $$segments {
+    lassign $$segment rank length net layer box
+    lassign $$box x0 y0 x1 y1
+    set half [expr {[$$layer getWidth] / 2}]
+    if {$$y1 - $$y0 > $$x1 - $$x0} {
+        set quarter [expr {($$y1 - $$y0) / 4}]
+        set ends [list [expr {$$x1 + $$gap + $$half}] [expr {$$y0 + $$quarter}] [expr {$$x1 + $$gap + $$half}] [expr {$$y1 - $$quarter}]]
+    } else {
+        set quarter [expr {($$x1 - $$x0) / 4}]
+        set ends [list [expr {$$x0 + $$quarter}] [expr {$$y1 + $$gap + $$half}] [expr {$$x1 - $$quarter}] [expr {$$y1 + $$gap + $$half}]]
+    }
+    if {[$$planted getWire] ne "NULL"} {
+        odb::dbWire_destroy [$$planted getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $$encoder begin [odb::dbWire_create $$planted]
+    $$encoder newPath $$layer ROUTED
+    $$encoder addPoint {*}[lrange $$ends 0 1]
+    $$encoder addPoint {*}[lrange $$ends 2 3]
+    $$encoder end
+    set planted_box [lindex [layer_boxes $$planted $$layer] 0]
+    if {[clearance $$planted_box [layer_boxes $$net $$layer]] == $$gap} {
+        break
+    }
+    unset planted_box
+}
+if {![info exists planted_box]} {
+    error "no lk_clk trunk segment takes a wire 0.45 um beside it"
+}
+set handle [open $(LAYOUT_BAD)/planted.line w]
+puts $$handle [format "%s: %s clearance %.2f um to %s at" [$$net getName] [$$layer getName] \
+    [expr {double($$gap) / [$$tech getDbUnitsPerMicron]}] [$$planted getName]]
+close $$handle
+write_db $(LAYOUT_BAD)/planted.odb
+endef
+
+clock-nets-clearance-selftest: | $(LAYOUT_BAD)
+	$(file > $(LAYOUT_BAD)/plant_wire.tcl,$(layout_plant_wire))
+	$(LAYOUT_RUN) $(LAYOUT_BAD)/plant_wire.tcl
+	@if CLOCK_NETS_DB=$(LAYOUT_BAD)/planted.odb CLOCK_NETS_REPORT=$(LAYOUT_BAD)/clock_nets_planted.txt \
+		$(LAYOUT_RUN) tests/clock_nets.tcl > $(LAYOUT_BAD)/clock_nets_planted.log 2>&1; then \
+		echo "clock-nets-clearance-selftest: FAIL the check passed with a wire 0.45 um from a trunk"; exit 1; \
+	fi
+	@if grep -qF "$$(cat $(LAYOUT_BAD)/planted.line)" $(LAYOUT_BAD)/clock_nets_planted.txt; then \
+		echo "clock-nets-clearance-selftest: PASS the check failed and lists \"$$(cat $(LAYOUT_BAD)/planted.line)\""; \
+	else \
+		tail -5 $(LAYOUT_BAD)/clock_nets_planted.log; \
+		echo "clock-nets-clearance-selftest: FAIL the check did not list \"$$(cat $(LAYOUT_BAD)/planted.line)\""; exit 1; \
 	fi
 
 # One hclk register unclocked
