@@ -297,17 +297,23 @@ module lm_issue
     // acq_ready: the next acquire must find its slot free and its resources
     // certain. At most one operation issues in the coming cycle, so one grant
     // place is kept for it, and every acquire in flight may still take a slot.
+    // The port inputs behind acquire_accept and grant_sent arrive late, so both
+    // outcomes of each are worked out first and the input only chooses.
     logic [3:0] grant_used_next;
+    logic [3:0] grant_kept;
+    logic       grant_certain;
+    logic [3:0] slots_claimed;
     logic [1:0] kinds_waiting;
     logic       others_waiting;
     logic       several_waiting;
-    logic       turn_needed;
-    logic       slot_certain;
-    logic       grant_certain;
+    logic       ready_if_accepted;
+    logic       ready_if_idle;
 
     assign grant_used_next = grant_used + {3'd0, grant_reserve} - {3'd0, grant_unused} - {3'd0, grant_sent};
-    assign grant_certain = grant_used_next <= 4'(GRANT_PLACES - 2);
-    assign slot_certain = slots_ready > ({1'b0, acquires_in_flight} + {3'd0, issue_acquire} + {3'd0, acquire_accept});
+    assign grant_kept = grant_used + {3'd0, grant_reserve} - {3'd0, grant_unused};
+    assign grant_certain = (grant_kept <= 4'(GRANT_PLACES - 2))
+                           || (grant_sent && (grant_kept <= 4'(GRANT_PLACES - 1)));
+    assign slots_claimed = {1'b0, acquires_in_flight} + {3'd0, issue_acquire};
     assign kinds_waiting = {1'b0, head_valid} + {1'b0, release_valid} + {1'b0, replay_valid};
     assign others_waiting = kinds_waiting != '0;
     assign several_waiting = (kinds_waiting > 2'd1) || release_followed;
@@ -315,13 +321,15 @@ module lm_issue
     // An acquire that issues while others wait closes the port for one cycle.
     // When no acquire is accepted now, the next slot is already free, so the
     // port closes only if more than one operation waits for it.
-    assign turn_needed = issue_acquire && others_waiting && (acquire_accept || several_waiting);
+    assign ready_if_accepted = (slots_ready > slots_claimed + 4'd1) && !(issue_acquire && others_waiting);
+    assign ready_if_idle = (slots_ready > slots_claimed) && !(issue_acquire && others_waiting && several_waiting);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acq_ready <= 1'b0;
         end else begin
-            acq_ready <= open && enable && !hold_acquires && grant_certain && slot_certain && !turn_needed;
+            acq_ready <= open && enable && !hold_acquires && grant_certain
+                         && (acquire_accept ? ready_if_accepted : ready_if_idle);
         end
     end
 
