@@ -635,8 +635,16 @@ While they are routed, and through the antenna rounds after them, every trunk
 stands as special wiring, a copy of its own wire, so that the router routes
 round the trunks and never rips one up. A trunk read back as an ordinary net
 was routed again on met1 and met2 when it had guides, and left with markers on
-its own jogs when it had none (run r23). Routed this way, release 1.2 has no
-exception in the clock-net report, where release 1.1 had 154.
+its own jogs when it had none (run r23).
+
+The router keeps other nets only the layer's own spacing (0.3 um) from special
+wiring, because it adds a net's rule spacing only to shapes that are not
+fixed. Each trunk shape on met3 and met4, via enclosures included, is
+therefore held together with a blockage on its layer that reaches one spacing
+beyond it. The router keeps the layer's spacing from the blockage too, so
+other nets stay at least 0.6 um from the trunk. The blockages go when the
+trunks are released. Without them, a rebuild of release 1.2 had 356 signal
+wires and vias closer than 0.6 um to 79 trunks (run r28).
 
 On this placement the clock-tree builder of the flow tools stacked its own
 levels and reached the last register only after 4.7 ns at the slow corner. The

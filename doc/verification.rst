@@ -167,8 +167,15 @@ layer width, or when its wiring leaves met3 and met4 other than to reach a
 pin. Each stretch off those layers must touch a pin and be at most 5 um long,
 enough to climb from a pin on li1 or met1 to a free track at the doubled
 spacing. A stretch touches a pin when one of its shapes lies over a pin of its
-net, because the router marks no pin in the wires it writes. Spacing is taken
-from the rule that the router applies and is not measured.
+net, because the router marks no pin in the wires it writes. The report also
+measures the clearance of every trunk shape on met3 and met4 (wires, via
+enclosures and special wiring) to the metal of every other net on the same
+layer: wires, vias and special wiring, the power grid among them, port pins
+and macro pins. Each clearance under twice the layer's spacing (0.60 um) is
+an exception, listed once per trunk, other net and layer with the smallest
+gap and its place. Gaps are taken edge to edge, and corner to corner where
+the two shapes overlap in neither axis. A measurement that finds no shape or
+stops fails the check.
 
 ``make clock-skew`` times each corner in a separate session, with the
 functional SDC read after the tree is marked as built, so that clocks are
@@ -188,8 +195,10 @@ cells and 1.10 x 1.08 = 1.188 on the macros. At the fast corner it must be
 Each self-test passes only when its check fails on the planted fault. The
 clock-net check lists the net behind the ``lk_clk`` root cell once its rule is
 removed. It lists the net again, with a stretch away from any pin, once the
-cell that it drives is moved 40 um, which leaves the old via stack behind. The
-skew check names a register whose clock pin was disconnected. With the busiest
+cell that it drives is moved 40 um, which leaves the old via stack behind.
+With a wire of a new net planted 0.45 um beside a long ``lk_clk`` trunk
+segment on met4, it lists that trunk with a clearance exception naming the
+new net. The skew check names a register whose clock pin was disconnected. With the busiest
 ``lk_clk`` leaf buffer replaced by a delay cell, it reports the delayed
 registers as the latest sinks. The derate check, given an SDC copy whose grade
 leaves out aging, finds 1.05 where 1.134 is due.

@@ -42,6 +42,7 @@ namespace eval trunk {
     variable guides {}
     variable blockages {}
     variable held {}
+    variable guards {}
 }
 
 # Clock nets that drive a tree cell, as the clock-net report counts them
@@ -314,7 +315,7 @@ proc trunk::route {drc_report} {
 # of every net that is not fixed, and the pins' stored access points are
 # cleared, since the router writes them back for special nets' pins from a
 # pin access that it never ran (a crash otherwise).
-proc trunk::hold {nets} {
+proc trunk::hold {nets {guarded_layers {}}} {
     variable held
     set held {}
     set paths [odb::dbWirePathItr]
@@ -336,9 +337,19 @@ proc trunk::hold {nets} {
                     set x [expr {[$box xMin] - [$extent xMin]}]
                     set y [expr {[$box yMin] - [$extent yMin]}]
                     odb::dbSBox_create $swire $via $x $y STRIPE
+                    foreach layer_box [$via getBoxes] {
+                        set layer [$layer_box getTechLayer]
+                        if {[$layer getName] in $guarded_layers} {
+                            guard $layer [expr {[$layer_box xMin] + $x}] [expr {[$layer_box yMin] + $y}] \
+                                [expr {[$layer_box xMax] + $x}] [expr {[$layer_box yMax] + $y}]
+                        }
+                    }
                 } else {
                     # A box of any shape type but NONE is read at its own size
                     odb::dbSBox_create $swire [$shape cget -layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+                    if {[[$shape cget -layer] getName] in $guarded_layers} {
+                        guard [$shape cget -layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    }
                 }
             }
         }
@@ -351,13 +362,29 @@ proc trunk::hold {nets} {
         lappend held [list $net $wire]
     }
     drop_guides $nets
-    puts "trunks: [llength $held] nets held as special wiring"
+    variable guards
+    puts "trunks: [llength $held] nets held as special wiring, [llength $guards] blockages round them"
+}
+
+# The router keeps only the layer's own spacing from special wiring, and from
+# a blockage. A blockage one spacing wider than the trunk shape therefore
+# keeps other nets twice the spacing away.
+proc trunk::guard {layer x0 y0 x1 y1} {
+    variable guards
+    set grow [$layer getSpacing]
+    lappend guards [odb::dbObstruction_create [ord::get_db_block] $layer \
+        [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
 }
 
 # The copies go and the trunks are ordinary nets again, with their wires
 # as the trunk pass left them
 proc trunk::release {} {
     variable held
+    variable guards
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
+    }
+    set guards {}
     foreach item $held {
         lassign $item net wire
         foreach swire [$net getSWires] {

@@ -16,9 +16,10 @@ global_connect
 
 # The trunks stay exactly as the trunk pass left them. They are held as
 # special wiring through every pass below, the antenna rounds included, and
-# released before the antenna report so that it counts them.
+# released before the antenna report so that it counts them. Blockages round
+# their shapes on the trunk layers keep other nets at twice the spacing.
 set trunks [trunk::nets]
-trunk::hold $trunks
+trunk::hold $trunks {met3 met4}
 detailed_route -output_drc $report_dir/5_route.drc.rpt -droute_end_iter 64 -verbose 1
 
 # The router's wires still break the ratio on some nets that the repair on
