@@ -603,14 +603,16 @@ module lm_waiter
     logic [9:0]       retry_waiting;
     logic [10:0]      retry_age;
 
+    // The slot's old mark only feeds the count, so that the mark's own write
+    // does not wait for the 512-way read.
     assign room_mark_set = stage_retry_enter && !room_marked[stage_slot];
     assign room_mark_clear = stage_retry_leave && room_marked[stage_slot];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             room_marked <= '0;
-        end else if (room_mark_set || room_mark_clear) begin
-            room_marked[stage_slot] <= room_mark_set;
+        end else if (stage_retry_enter || stage_retry_leave) begin
+            room_marked[stage_slot] <= stage_retry_enter;
         end
     end
 
