@@ -48,6 +48,9 @@ repair_antennas $diode_cell -iterations 8 -ratio_margin $antenna_margin
 # when nothing misses the limit itself, so that the margins hold: a channel
 # net at 0.85 ns on its global route came out at 1.14 ns in run r19, and a
 # net at 0.99 ns at 1.12 ns in run r20.
+# A round also follows while setup misses at ss: the electrical repair of run
+# r32's first round put three wire buffers into one decide path and took the
+# worst slack from +0.15 to -0.88 ns, with no slew left to repair.
 for {set round 1} {$round <= 3} {incr round} {
     # The placement estimate clears the resizer's list of changed nets,
     # which the diodes fill and the global-route estimate leaves standing
@@ -55,8 +58,9 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "route: electrical repair round $round, $misses slew and capacitance misses"
-    if {$misses == 0 && $round > 1} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    puts [format "route: repair round %d, %d slew and capacitance misses, setup worst %.3f ns at ss" $round $misses $worst]
+    if {$misses == 0 && $worst >= 0 && $round > 1} {
         break
     }
 
