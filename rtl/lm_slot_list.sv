@@ -32,15 +32,23 @@ module lm_slot_list
 
     logic [SLOT_BITS:0] length;
     logic               reading;
+    logic               single;
+    logic               double;
 
-    assign empty = length == '0;
+    // Empty and single are kept in flops beside the length, because the
+    // fetcher's choice between the lists starts from them and a compare of
+    // the length took most of a cycle's margin. Only the choice of the next
+    // value waits for this cycle's append and pop.
+    assign double = length == (SLOT_BITS + 1)'(2);
     assign append_links = append && !empty;
     assign pop_allowed = head_valid && !reading && !append;
-    assign pop_reads = length > (SLOT_BITS + 1)'(1);
+    assign pop_reads = !empty && !single;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             length <= '0;
+            empty <= 1'b1;
+            single <= 1'b0;
             reading <= 1'b0;
             head_valid <= 1'b0;
             head_slot <= '0;
@@ -72,6 +80,8 @@ module lm_slot_list
             end
 
             length <= length + {{SLOT_BITS{1'b0}}, append} - {{SLOT_BITS{1'b0}}, pop};
+            empty <= (empty && !append) || (single && pop && !append);
+            single <= (empty && append) || (single && (append == pop)) || (double && pop && !append);
         end
     end
 
