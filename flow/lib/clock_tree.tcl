@@ -492,9 +492,13 @@ proc tree::abut_delays {port delay_cells} {
             continue
         }
         lassign $found x y orient
+        set leaf_orient $orient
+        if {[output_left [$inst getMaster]]} {
+            set orient [dict get {R0 MY MX R180} $orient]
+        }
         $inst setOrient $orient
         $inst setLocation $x $y
-        $leaf setOrient $orient
+        $leaf setOrient $leaf_orient
         $leaf setLocation [expr {$x + $delay_width}] $y
         $inst setPlacementStatus FIRM
         $leaf setPlacementStatus FIRM
@@ -502,6 +506,27 @@ proc tree::abut_delays {port delay_cells} {
         incr abutted
     }
     puts "clock: $port delay cells beside their leaves: $abutted, left where they were: $skipped"
+}
+
+# True when the cell's output pin lies left of its input. Such a delay cell
+# (clkbuf_1) is mirrored, because unmirrored its input faced the leaf's
+# input, two trunks' pins half a micron apart, and a trunk routed again
+# beside the other held could not reach its pin (runs r32 and r33).
+proc tree::output_left {master} {
+    set centres {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            set box [lindex [$mpin getGeometry] 0]
+            dict set centres [$mterm getIoType] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {![dict exists $centres INPUT] || ![dict exists $centres OUTPUT]} {
+        return 0
+    }
+    return [expr {[dict get $centres OUTPUT] < [dict get $centres INPUT]}]
 }
 
 proc tree::by_distance {a b} {
