@@ -275,6 +275,64 @@ proc trunk::markers {report} {
     return $count
 }
 
+# Trunks that a router report names
+proc trunk::marked {report} {
+    set marked {}
+    if {[file exists $report]} {
+        set handle [open $report]
+        set text [read $handle]
+        close $handle
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            dict set marked $name 1
+        }
+    }
+    set nets {}
+    foreach net [nets] {
+        if {[dict exists $marked [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The given trunks and every trunk with a pin within the distance (um) of
+# one of theirs. A delay cell abuts its leaf, so the trunk into the delay
+# cell and the one out of it meet within a micron, and one of them routed
+# again round the other held fixed can find no room (run r32).
+proc trunk::with_neighbours {nets distance} {
+    set reach [expr {round($distance * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set given {}
+    set boxes {}
+    foreach net $nets {
+        dict set given $net 1
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set result $nets
+    foreach net [nets] {
+        if {[dict exists $given $net]} {
+            continue
+        }
+        set near 0
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            foreach other $boxes {
+                lassign $other x0 y0 x1 y1
+                if {[$box xMin] <= $x1 + $reach && [$box xMax] >= $x0 - $reach
+                        && [$box yMin] <= $y1 + $reach && [$box yMax] >= $y0 - $reach} {
+                    set near 1
+                }
+            }
+        }
+        if {$near} {
+            lappend result $net
+        }
+    }
+    return $result
+}
+
 # Every net but the given ones
 proc trunk::others {nets} {
     set given {}

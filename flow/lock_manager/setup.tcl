@@ -127,6 +127,9 @@ set trunk_blocked_layers {met1 met2}
 # exceptions, 0.2 one, none at all left 67 router markers).
 set trunk_separation 0.2
 set trunk_window_least 0.2
+# Trunks routed again after the trunk pass take along every trunk with a pin
+# this close (um), so that abutting tree cells are routed together.
+set trunk_neighbour_reach 3.0
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 50
 set routed_antenna_margin 10
