@@ -37,8 +37,18 @@ detailed_placement
 global_connect
 global_route -congestion_iterations 50 -verbose
 
-# Diodes where a net's metal exceeds the antenna ratio
-repair_antennas $diode_cell -iterations 8 -ratio_margin $antenna_margin
+# Diodes where a net's metal exceeds the antenna ratio. The global router's
+# incremental reroute after the diodes now and then stops on a net that
+# crosses an SRAM row (GRT-0183, heap underflow during 3D maze routing, runs
+# r34 and r35). The repair then goes on after a full global route, which
+# routes such nets.
+for {set attempt 1} {[catch {repair_antennas $diode_cell -iterations 8 -ratio_margin $antenna_margin} message]} {incr attempt} {
+    puts "route: antenna repair stopped, attempt $attempt: $message"
+    if {$attempt == 3} {
+        error $message
+    }
+    global_route -congestion_iterations 50 -verbose
+}
 
 # The last electrical repair sees the diodes and the global routes. In run
 # r09 the diodes went in after it, and in run r14 it judged the wires from
