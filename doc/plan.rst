@@ -568,7 +568,9 @@ the registers keep the edge of the leaf buffer. Once the delays are matched,
 each delay cell is placed against the input side of its leaf, in the nearest
 free span of the leaf's row or the row above or below, so that the two pins
 meet within 2 um, inside the 5 um of pin access that the trunk rule below
-allows. Legalized from the leaf's centre, the pairs of run r16 ended 10.6 um
+allows. The delay cell's output must face the leaf, so ``clkbuf_1``, whose
+input lies on its right, is mirrored. Unmirrored, its input (one trunk) lay
+half a micron from the leaf's input (the next trunk). Legalized from the leaf's centre, the pairs of run r16 ended 10.6 um
 apart (median). At the end of the clock stage every tree cell is fixed in
 place, because later legalization moved tree cells by a few microns and the
 incremental global route then took their trunks onto met1 and met2 (run r20). Run r10 instead replaced the
@@ -629,8 +631,10 @@ the midline between them, with a blocked strip of 0.2 um, but keep at least
 
 The router keeps its copy of the blockages until its session ends, so each
 later routing step runs in a session of its own. A trunk that breaks the
-antenna ratio gets a diode beside its gate, and only those trunks are routed
-again with the windows, the diode's pin included. The signal nets follow.
+antenna ratio gets a diode beside its gate. Those trunks, any that the trunk
+pass left with a router marker, and every trunk with a pin within 3 um of
+theirs are routed again with the windows, the diode's pin included, while
+the other trunks are held. The signal nets follow.
 While they are routed, and through the antenna rounds after them, every trunk
 stands as special wiring, a copy of its own wire, so that the router routes
 round the trunks and never rips one up. A trunk read back as an ordinary net

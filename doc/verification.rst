@@ -4,7 +4,7 @@ Verification
 The self-checking testbench (``tb/``) was written from the specification and
 the interface specification, against the transaction-level reference
 model in ``model/lm_reference.sv``. It runs through ``signoff`` with
-Verilator, nine runs in about 50 s including the build. The Murphi models are
+Verilator, nine runs in about 70 s including the build. The Murphi models are
 described in Models of the lock protocol.
 
 Testbench runs
@@ -51,10 +51,14 @@ Testbench runs
      - random contended traffic, ``gnt_ready`` low 30% of cycles, ``ENABLE``
        toggling
 
-At commit d0fa1f7 all runs print BENCH PASS and ``requests_per_cycle`` is 1.0.
-Each uncontended acquire that the runs measure is granted 7 cycles after its
-transfer. A request on a full set under the starvation case was granted after
-1073 to 1079 cycles.
+At release 1.3 (commit 9086596) all runs print BENCH PASS and
+``requests_per_cycle`` is 1.0. With one release every 4 to 16 cycles among
+acquires the ports take one request in each of the measured cycles. Each
+uncontended acquire that the runs measure is granted 7 cycles after its
+transfer. A request on a full set under the starvation cases was granted
+after 1073 to 1078 cycles, and in the runs where requesters keep sets full
+the longest wait was 1147 cycles (seven requesters), 1193 cycles (ten) and
+1089 cycles (the message model's trace).
 
 Mutants
 -------

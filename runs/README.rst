@@ -291,3 +291,43 @@ sign-off run recorded.
      - 0 (DRC and router); 0 antenna nets
      - 5.029
      - 21,576 and 5,015 diodes
+   * - r28 (record in r28_trunk_clearance)
+     - 8ea62c2
+     - ``make flow-finish`` of release 1.2; clock-net report with clearance measured (cca1020): 356 exceptions on 79 nets
+     - +0.217 (finish, flow's view)
+     - 0
+     - +0.007 (finish, flow's view)
+     - 0
+     - 0 router; 0 antenna nets
+     - 5.029
+     - 21,576 and 5,015 diodes
+   * - r29 (record in r28_trunk_clearance)
+     - 0dc2762 with the blockages of 345d959
+     - ``make flow-finish``, stopped by hand in detail (2 to 6 met1 shorts from iteration 8, iteration 57 stalled)
+     - -0.063 (global-route estimate)
+     - -0.069
+     - +0.016 (global-route estimate)
+     - 0
+     - 4 router markers when stopped
+     - 5.077
+     - not counted
+   * - r30 (record in r28_trunk_clearance)
+     - 345d959 (detail and finish by hand on r28's trunks database)
+     - detail with blockages round the held trunks, finish; clock-net report: no exception, clearance included
+     - +0.223 (finish, flow's view)
+     - 0
+     - +0.009 (finish, flow's view)
+     - 0
+     - 0 router; 0 antenna nets
+     - 5.029
+     - 21,576 and 5,017 diodes
+   * - r31 (record in r28_trunk_clearance)
+     - 049f5e7 with the blockages of 345d959
+     - ``make flow-finish``, stopped by hand in the route stage on its estimate
+     - -0.809 (global-route estimate)
+     - -243.2
+     - +0.039 (global-route estimate)
+     - 0
+     - not run
+     - 5.087
+     - not counted
