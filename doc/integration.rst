@@ -10,11 +10,11 @@ given in the interface specification, and the inside of the block in the
 specification.
 
 Every figure that comes from a run of the flow is collected in the two
-tables of section Figures of release 1.2, and the pin tables are generated
-from the abstract of that release. Release 1.2 is signed off. Its sign-off
-run passes (SIGNOFF PASS) and so does every one of the project's own checks,
-the clock-net report among them. The items that remain open are listed in
-section Open items.
+tables of section Figures of release 1.3, and the pin tables are generated
+from the abstract of that release. Release 1.3 passes sign-off (SIGNOFF PASS), and every one of the project's
+own checks passes except the clock-net report, which lists 5 exceptions on
+5 of 398 trunk nets. The items that remain
+open are listed in section Open items.
 
 Views
 -----
@@ -81,7 +81,7 @@ becomes 5.0 ns plus the late clock arrival at the reference register.
 We checked the conversion by timing. The read-back times the netlist with the
 hand-off SDC and SPEF in plain OpenSTA. The worst setup and hold slack of each
 port, for rising and falling data, must equal the slack that the project SDC
-gives in the hand-off session within 1 ps (table Figures of release 1.2,
+gives in the hand-off session within 1 ps (table Figures of release 1.3,
 other).
 
 Timing models
@@ -112,7 +112,7 @@ Three points matter when the models are used at chip level:
 - A model has one clock-to-output delay, the late one, which OpenSTA also
   uses for hold. Hold at a receiver of the block outputs must be checked
   with the netlist and SPEF, or against the output hold slacks in table
-  Figures of release 1.2 (timing).
+  Figures of release 1.3 (timing).
 - Time the models with propagated clocks. With ideal clocks OpenSTA takes
   the clock-tree delay inside the block out of the arcs of the model.
 
@@ -120,18 +120,18 @@ Placement and routing
 ---------------------
 
 The block is a rectangle with its origin at the lower left corner. Its
-outline is in table Figures of release 1.2 (other). The signal pins are on
+outline is in table Figures of release 1.3 (other). The signal pins are on
 met3 at the west and east edges (0.80 by 0.30 um) and on met2 at the south
 edge (0.14 by 0.485 um). The clock pins are larger, 2.00 by 0.60 um for
 ``lk_clk`` and 0.28 by 2.00 um for ``hclk``. The north edge has no pin. The
 tables below are generated from the hand-off abstract by
 ``doc/pin_table.py``::
 
-    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.2" --update doc/integration.rst
+    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.3" --update doc/integration.rst
 
 .. pin tables begin
 
-.. list-table:: Signal pins, from the abstract of release 1.2
+.. list-table:: Signal pins, from the abstract of release 1.3
    :header-rows: 1
 
    * - Side
@@ -143,159 +143,159 @@ tables below are generated from the hand-off abstract by
      - ``rel_stripe[21:0]``
      - in
      - met3
-     - y 872.10 to 914.26
+     - y 877.54 to 919.70
    * - west
      - ``rel_count[1:0]``
      - in
      - met3
-     - y 873.46 to 891.14
+     - y 878.90 to 896.58
    * - west
      - ``rel_tag[7:0]``
      - in
      - met3
-     - y 877.54 to 916.98
+     - y 882.98 to 922.42
    * - west
      - ``rel_ready``
      - out
      - met3
-     - y 893.86
+     - y 899.30
    * - west
      - ``rel_valid``
      - in
      - met3
-     - y 912.90
+     - y 918.34
    * - west
      - ``lk_rst_n``
      - in
      - met3
-     - y 918.34
+     - y 923.78
    * - west
      - ``lk_clk``
      - in
      - met3
-     - y 925.14
+     - y 930.58
    * - west
      - ``acq_count[1:0]``
      - in
      - met3
-     - y 926.50 to 971.38
+     - y 931.94 to 976.82
    * - west
      - ``acq_ready``
      - out
      - met3
-     - y 927.86
+     - y 933.30
    * - west
      - ``acq_stripe[21:0]``
      - in
      - met3
-     - y 929.22 to 957.78
+     - y 934.66 to 963.22
    * - west
      - ``acq_tag[7:0]``
      - in
      - met3
-     - y 959.14 to 968.66
+     - y 964.58 to 974.10
    * - west
      - ``acq_valid``
      - in
      - met3
-     - y 970.02
+     - y 975.46
    * - east
      - ``gnt_ready``
      - in
      - met3
-     - y 888.42
+     - y 893.86
    * - east
      - ``gnt_tag[7:0]``
      - out
      - met3
-     - y 889.78 to 900.66
+     - y 895.22 to 906.10
    * - east
      - ``gnt_valid``
      - out
      - met3
-     - y 897.94
+     - y 903.38
    * - south
      - ``htrans[1:0]``
      - in
      - met2
-     - x 955.65 to 1413.81
+     - x 960.25 to 1421.17
    * - south
      - ``hwdata[31:0]``
      - in
      - met2
-     - x 956.57 to 1446.93
+     - x 961.17 to 1454.29
    * - south
      - ``scan_in[7:0]``
      - in
      - met2
-     - x 984.17 to 990.61
+     - x 988.77 to 995.21
    * - south
      - ``scan_out[7:0]``
      - out
      - met2
-     - x 1404.61 to 1454.29
+     - x 1411.97 to 1461.65
    * - south
      - ``scan_mode``
      - in
      - met2
-     - x 1407.37
+     - x 1414.73
    * - south
      - ``hresetn``
      - in
      - met2
-     - x 1409.21
+     - x 1416.57
    * - south
      - ``hready``
      - in
      - met2
-     - x 1410.13
+     - x 1417.49
    * - south
      - ``hsel``
      - in
      - met2
-     - x 1411.05
+     - x 1418.41
    * - south
      - ``hrdata[31:0]``
      - out
      - met2
-     - x 1411.97 to 1459.81
+     - x 1419.33 to 1467.17
    * - south
      - ``hsize[2:0]``
      - in
      - met2
-     - x 1428.53 to 1457.05
+     - x 1435.89 to 1464.41
    * - south
      - ``haddr[7:0]``
      - in
      - met2
-     - x 1429.45 to 1460.73
+     - x 1436.81 to 1468.09
    * - south
      - ``hreadyout``
      - out
      - met2
-     - x 1431.29
+     - x 1438.65
    * - south
      - ``hclk``
      - in
      - met2
-     - x 1432.67
+     - x 1440.03
    * - south
      - ``hresp``
      - out
      - met2
-     - x 1442.33
+     - x 1449.69
    * - south
      - ``hwrite``
      - in
      - met2
-     - x 1444.17
+     - x 1451.53
    * - south
      - ``scan_en``
      - in
      - met2
-     - x 1453.37
+     - x 1460.73
 
-.. list-table:: Supply pins, from the abstract of release 1.2
+.. list-table:: Supply pins, from the abstract of release 1.3
    :header-rows: 1
 
    * - Net
@@ -369,7 +369,7 @@ Clocks
 Each clock has a separate tree inside the block, which the flow builds and
 balances itself (specification, section Clock trees). The insertion delay from
 each clock pin to the registers and SRAM clock pins, at each corner, is in
-table Figures of release 1.2 (timing). The clock tree of the chip should bring
+table Figures of release 1.3 (timing). The clock tree of the chip should bring
 each clock to the block pin early by the insertion delay of the block, so that
 the registers of the block are clocked together with those of its neighbours.
 
@@ -461,14 +461,14 @@ least two cycles while ``hresetn`` is low.
      - After their own domain's reset
      - During and after a reset of the other domain
    * - ``acq_ready``, ``rel_ready``
-     - low
-     - low during the table clear, then high
-     - unchanged, but ``ENABLE`` is 1 again after ``hresetn``, so
+     - +4.039, +1.878 ns
+     - +5.588, +0.984 ns
+     - +6.152, +0.601 ns
        ``acq_ready`` rises even if software had cleared it
    * - ``gnt_valid``, ``gnt_tag``
-     - ``gnt_valid`` low, queued grants lost
-     - ``gnt_valid`` low until an acquire is granted
-     - unchanged
+     - +3.602, +1.571 ns
+     - +4.742, +0.828 ns
+     - +5.166, +0.506 ns
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - ``hrdata`` 0 and ``hresp`` low, and ``hreadyout`` high from the first
        ``hclk`` edge after ``hresetn`` falls, with the bus idle
@@ -488,7 +488,7 @@ cycle in every bank, for 256 ``lk_clk`` cycles. ``acq_ready`` and
 stages and the ready flops, both are first high in ``lk_clk`` cycle 259 after
 the reset pin rises (``acq_ready`` only with ``ENABLE`` set). The gate-level
 four-state simulation of each run measures this cycle for ``acq_ready`` (table
-Figures of release 1.2, other). With ``hresetn`` high, a ``CTRL`` value
+Figures of release 1.3, other). With ``hresetn`` high, a ``CTRL`` value
 written while the lock domain is in reset is in force when the clear ends. In
 scan mode both synchronizers are bypassed, and the tester drives the resets
 directly. The register logic then runs from the second ``hclk`` edge after
@@ -521,12 +521,9 @@ after placement, each from ``scan_in[i]`` to ``scan_out[i]``.
    * - Chains
      - Clock
      - Length
-   * - 0 and 1
+   * - 0 to 6
      - ``lk_clk``
-     - 620 flops each
-   * - 2 to 6
-     - ``lk_clk``
-     - 619 flops each
+     - 693 flops each
    * - 7
      - ``hclk``
      - 71 flops
@@ -552,7 +549,7 @@ The IR drop is static, with each rail fed from its 130 met5 pin shapes as
 ideal sources. The limit of 3% of 1.8 V (54 mV) per rail holds for the sum of
 the drop in the chip up to the pins of the block and the drop inside the
 block. The chip grid may therefore drop at most 54 mV less the figure of the
-block at its pins (table Figures of release 1.2, other).
+block at its pins (table Figures of release 1.3, other).
 
 Grade
 -----
@@ -613,15 +610,15 @@ the 1.0 ns data limit (``[[timing.macro_pin]]`` in
 takes no pins (STA-0100). An integrator who reads the view of the kit
 unchanged will see those pins reported over their limit.
 
-Figures of release 1.2
+Figures of release 1.3
 ----------------------
 
-Release 1.2 is run r27, ``make signoff`` in a clean clone of commit
-d277037, which built every stage from synthesis on. All figures below come
+Release 1.3 is run r37, ``make signoff`` in a clean clone of commit
+9086596, which built every stage from synthesis on. All figures below come
 from that run, namely its hand-off views and their read-back, its whole
 sign-off run and its own checks. Corners are ss, tt and ff in that order.
 
-.. list-table:: Figures of release 1.2, timing
+.. list-table:: Figures of release 1.3, timing
    :header-rows: 1
 
    * - Figure
@@ -630,59 +627,59 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - ff_n40C_1v95
      - Source
    * - ``lk_clk`` insertion, late (min, mean, max)
-     - 2.848, 3.210, 3.316 ns
-     - 1.541, 1.723, 1.776 ns
-     - 1.059, 1.181, 1.216 ns
+     - 3.089, 3.296, 3.454 ns
+     - 1.652, 1.769, 1.849 ns
+     - 1.104, 1.209, 1.262 ns
      - ``make clock-skew``
    * - ``lk_clk`` insertion, early (min, mean, max)
-     - 2.405, 2.707, 2.796 ns
-     - 1.394, 1.559, 1.607 ns
-     - 0.958, 1.068, 1.100 ns
+     - 2.608, 2.781, 2.914 ns
+     - 1.495, 1.600, 1.673 ns
+     - 0.999, 1.094, 1.142 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, late (min, mean, max)
-     - 1.192, 1.208, 1.226 ns
-     - 0.618, 0.637, 0.654 ns
-     - 0.412, 0.431, 0.447 ns
+     - 1.185, 1.198, 1.211 ns
+     - 0.608, 0.631, 0.650 ns
+     - 0.405, 0.427, 0.445 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, early (min, mean, max)
-     - 1.013, 1.026, 1.042 ns
-     - 0.559, 0.576, 0.591 ns
-     - 0.372, 0.390, 0.404 ns
+     - 1.006, 1.017, 1.027 ns
+     - 0.550, 0.571, 0.588 ns
+     - 0.366, 0.386, 0.403 ns
      - ``make clock-skew``
    * - skew, late arrivals (``lk_clk``, ``hclk``)
-     - 0.468, 0.034 ns
-     - 0.235, 0.036 ns
-     - 0.157, 0.035 ns
+     - 0.365, 0.026 ns
+     - 0.197, 0.043 ns
+     - 0.158, 0.040 ns
      - ``make clock-skew``
    * - mean clock arrival, the budgets' origin (``lk_clk``, ``hclk``)
-     - 2.964, 1.118 ns
-     - 1.645, 0.607 ns
-     - 1.129, 0.410 ns
+     - 3.043, 1.107 ns
+     - 1.689, 0.602 ns
+     - 1.156, 0.407 ns
      - sign-off
    * - port registers' largest distance from the mean (``lk_clk``, ``hclk``)
-     - 0.319, 0.017 ns
-     - 0.169, 0.018 ns
-     - 0.115, 0.018 ns
+     - 0.190, 0.012 ns
+     - 0.101, 0.023 ns
+     - 0.064, 0.021 ns
      - sign-off
    * - setup, ``func`` (worst, endpoints missing)
-     - +0.143 ns, none
-     - +3.149 ns
-     - +4.166 ns
+     - +0.154 ns, none
+     - +3.449 ns
+     - +4.159 ns
      - sign-off
    * - hold and removal, ``func``
-     - +0.238 ns
-     - +0.164 ns
-     - +0.080 ns
+     - +0.231 ns
+     - +0.172 ns
+     - +0.085 ns
      - sign-off
    * - setup and hold, ``shift``
-     - +4.485, +0.238 ns
-     - +8.549, +0.164 ns
-     - +10.013, +0.080 ns
+     - +5.297, +0.255 ns
+     - +8.970, +0.172 ns
+     - +10.294, +0.085 ns
      - sign-off
    * - data transition over 1.0 ns, both modes (pins, worst)
-     - none, worst 0.595 ns
-     - none, worst 0.403 ns
-     - none, worst 0.282 ns
+     - none, worst 0.501 ns
+     - none, worst 0.333 ns
+     - none, worst 0.236 ns
      - sign-off
    * - capacitance over the cells' limits, both modes
      - none
@@ -690,9 +687,9 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - none
      - sign-off
    * - port slacks, setup and hold: ``acq_*``, ``rel_*`` inputs
-     - +0.468, +0.221 ns
-     - +3.989, +0.182 ns
-     - +5.159, +0.095 ns
+     - +0.876, +0.227 ns
+     - +4.222, +0.144 ns
+     - +5.247, +0.059 ns
      - hand-off
    * - ``acq_ready``, ``rel_ready``
      - +3.929, +1.712 ns
@@ -700,9 +697,9 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - +6.156, +0.505 ns
      - hand-off
    * - ``gnt_ready``
-     - +0.217, +1.248 ns
-     - +3.208, +0.742 ns
-     - +4.185, +0.452 ns
+     - +0.980, +0.575 ns
+     - +3.662, +0.347 ns
+     - +4.446, +0.205 ns
      - hand-off
    * - ``gnt_valid``, ``gnt_tag``
      - +3.398, +1.626 ns
@@ -710,19 +707,19 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - +5.122, +0.479 ns
      - hand-off
    * - AHB-Lite inputs
-     - +4.533, +0.334 ns
-     - +7.507, +0.168 ns
-     - +8.616, +0.083 ns
+     - +4.211, +0.358 ns
+     - +7.477, +0.173 ns
+     - +8.643, +0.085 ns
      - hand-off
    * - AHB-Lite outputs
-     - +8.942, +0.868 ns
-     - +9.774, +0.397 ns
-     - +10.015, +0.221 ns
+     - +8.942, +0.835 ns
+     - +9.768, +0.361 ns
+     - +10.008, +0.201 ns
      - hand-off
    * - ``scan_in``, ``scan_out`` (``func``)
-     - +3.810, +0.176 ns
-     - +5.500, +0.198 ns
-     - +6.093, +0.115 ns
+     - +3.789, +0.255 ns
+     - +5.473, +0.202 ns
+     - +6.086, +0.122 ns
      - hand-off
 
 The insertion delays are measured from the clock pin with the SDC's
@@ -731,41 +728,38 @@ hand-off sessions, on the finish stage's parasitics, in the functional mode.
 The AHB-Lite inputs leave out ``htrans[0]`` and ``hwdata[31:2]``, which the
 block does not read. The sign-off figures come from its own extraction, so
 they differ slightly from the hand-off's. For example, the hand-off
-session at ss gives ``gnt_ready`` a worst setup slack of +0.217 ns, while
-sign-off gives +0.143 ns for the worst setup path of the block.
+session at ss gives the worst setup slack of the block as +0.159 ns, while
+sign-off gives +0.154 ns.
 
-.. list-table:: Figures of release 1.2, other
+.. list-table:: Figures of release 1.3, other
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - outline
-     - 2864.88 by 1789.76 um (5.127 mm2)
+     - 2879.60 by 1800.64 um (5.185 mm2)
      - abstract
    * - power at tt, ``workload`` activity
-     - 121.3 mW: SRAMs 83.7, sequential 15.6, clock 12.9, combinational
-       9.0 (leakage 0.11 of these)
+     - 124.7 mW, with the SRAMs from their typical view
      - sign-off
    * - static IR drop
-     - ``VDD`` 0.343% (6.18 mV), ``VSS`` 0.326% (5.87 mV), both at the
-       waiter SRAMs
+     - ``VDD`` 0.348% (6.27 mV) at the waiter link SRAM, ``VSS`` 0.342% (6.15 mV) at the waiter context SRAM
      - sign-off
    * - drop left to the chip at the block's pins
-     - ``VDD`` 47.8 mV, ``VSS`` 48.1 mV
+     - ``VDD`` 47.7 mV, ``VSS`` 47.9 mV
      - 54 mV less the above
    * - clock-pin slew at tt
-     - 135.07 ps, no pin of 4406 over 150 ps
+     - 126.45 ps, no pin of 4922 over 150 ps
      - sign-off
    * - antenna
      - no net over the ratio
      - sign-off
    * - clock trunks off met3 and met4
-     - no exception on 403 nets; met1 244.7 um and met2 240.4 um in all,
-       in via stacks and pin access
+     - 5 exceptions on 5 of 398 nets: met1 and met2 stretches of 4.2 um away from any pin and of 5.6 and 6.7 um at a pin, and a 0.32 um met3 gap between the trunks into and out of a clock gate; met1 253.7 um and met2 247.0 um in all
      - ``clock_nets.txt``
    * - scan shift
-     - 8 chains, 1,304 shifts, 6,026 bits compared, no mismatch
+     - 8 chains, 1,450 shifts, 6,678 bits compared, no mismatch
      - ``make scan-shift``
    * - first ``acq_ready`` after ``lk_rst_n``
      - ``lk_clk`` cycle 259
@@ -778,20 +772,26 @@ sign-off gives +0.143 ns for the worst setup path of the block.
 Open items
 ----------
 
-The sign-off run of release 1.2 passed, and so did every one of the
-project's own checks. The run and the own checks ended with these lines::
+The sign-off run of release 1.3 passed. Of the project's own checks, the
+clock-net report failed and the others passed. The run and the own checks
+ended with these lines::
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    clock_nets: PASS 403 clock nets above the leaf level, no exception
-    own checks passed: scan-shift four-state clock-nets clock-skew derate-check
+    clock_nets: FAIL 398 clock nets above the leaf level, clearance measured, 5 exceptions on 5 nets
+    own checks failed: clock-nets
 
-Setup and hold are met at every corner in both modes, with +0.143 ns of
-setup at ss and +0.080 ns of hold at ff as the smallest margins. The open
+Setup and hold are met at every corner in both modes, with +0.154 ns of
+setup at ss and +0.085 ns of hold at ff as the smallest margins. The open
 items are these:
 
+- Five clock-net exceptions on five trunks (table Figures of release 1.3,
+  other): three met1 and met2 stretches longer than the 5 um of pin access or
+  away from any pin, and one 0.32 um met3 gap between two trunks, so the
+  double spacing of the trunks is not met everywhere. DRC holds the gap to
+  the layer's 0.3 um and passes.
 - Every figure that involves an SRAM is an estimate (section SRAM models).
 - The power misses glitch power, and the SRAM power is an estimate.
 - Capture in scan mode is not constrained (section Test).
 
 The own checks of clock insertion and skew (every corner), scan shift,
-four-state reset and derates (ss and ff) pass on release 1.2.
+four-state reset and derates (ss and ff) pass on release 1.3.

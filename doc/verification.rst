@@ -298,58 +298,38 @@ Results of the layout checks on run r07:
      - slow and fast
      - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
 
-On release 1.2 (run r27) every own check passed. The scan chains and
-the bits compared were those of release 1.1, without a mismatch. ``lk_clk``
-arrived at 2.848 to 3.316 ns at ss (skew 0.468 ns), 1.541 to 1.776 ns at
-tt and 1.059 to 1.216 ns at ff. The clock-net report found no exception on
-the 403 trunk nets. Their met1 and met2, 244.7 um and 240.4 um in all, are
-via stacks and pin access within 5 um of a pin. The self-tests were not
-rerun on that database, since ``make signoff`` does not run them.
-
-On release 1.1 (run r21) the scan shift and four-state runs, the derate
-check and the clock insertion and skew check passed at all corners. The
-chains held 4,406 scan flops, 620 or 619 on each ``lk_clk`` chain and 71 on
-chain 7, and 6,026 bits were compared without a mismatch. ``lk_clk``
-arrived at 2.843 to 3.310 ns at ss (skew 0.467 ns), 1.536 to 1.761 ns at
-tt and 1.058 to 1.214 ns at ff. The clock-net report failed with 154
-exceptions on 91 of 403 trunk nets, 148 of them met1 and met2 stretches of
-5.0 to 133.2 um at pins and 6 away from any pin. The self-tests were not
-rerun on that database, since ``make signoff`` does not run them.
-
-On run r10 the scan shift and four-state runs, the derate check and the clock
-insertion and skew check passed at all corners. ``lk_clk`` arrived at 2.754 to
-3.346 ns at ss (skew 0.591 ns), and ``hclk`` at 0.873 to 1.068 ns. The
-clock-net report listed 160 exceptions on 80 trunk nets, all met1 and met2
-stretches of 5 to 95 um, 8 of them away from any pin. Before the report took
-shapes over pins as their access it listed 660, nearly all via stacks at pins.
-Both clock-net self-tests passed on the database of run r10.
-
-On run r09 the scan shift and four-state runs and the derate check passed
-again with the same figures. The clock-net report listed 485 exceptions on 53
-trunk nets, and ``lk_clk`` arrived at 3.144 to 4.451 ns at ss (skew 1.307 ns)
-and 1.639 to 2.267 ns at tt (skew 0.628 ns), with the gated bank read-data
-registers latest. The fast corner passed.
+On release 1.3 (run r37) the scan shift and four-state runs, the derate
+check and the clock insertion and skew check passed at all corners, and the
+clock-net report failed. The chains held 4,922 scan flops, 693 on each
+``lk_clk`` chain and 71 on chain 7, and 6,678 bits were compared without a
+mismatch. ``acq_ready`` was first high in ``lk_clk`` cycle 259. ``lk_clk``
+arrived at 3.089 to 3.454 ns at ss (skew 0.365 ns), 1.652 to 1.849 ns at tt
+and 1.104 to 1.262 ns at ff. The clock-net report measured 6,052 trunk shapes
+against 30,946 nearby shapes of other nets and listed 5 exceptions on 5 of
+398 trunk nets: met1 and met2 stretches of 4.2 um away from any pin and of
+5.6 and 6.7 um at a pin, and a 0.32 um met3 gap between the trunks into and
+out of the clock gate ``u_core.u_bank2.u_access_gate``, once from each
+side. No signal net came closer than 0.6 um to a trunk. The self-tests were
+not rerun on that database. ``make layout-selftest`` passed on the final
+database of run r28, the clearance self-test among them.
 
 Hand-off read-back
 ------------------
 
 ``make handoff`` reads each hand-off view back before it passes, with the
 tool an integrator would use (integration notes, section Views). The
-summary goes to ``readback.txt`` beside the views. On the copied folder of
-run r10 all 13 lines passed, among them::
+summary goes to ``readback.txt`` beside the views. On release 1.3 all 13
+lines passed, among them::
 
-    lock_manager.lef with sky130_fd_sc_hd.tlef   OpenROAD 26Q2  pass  macro lock_manager 2865.80 x 1792.48 um, 182 signal pins, ...
+    lock_manager.lef with sky130_fd_sc_hd.tlef   OpenROAD 26Q2  pass  macro lock_manager 2879.60 x 1800.64 um, 182 signal pins, ...
     lock_manager_ss_100C_1v60.lib                OpenSTA 3.1.0  pass  cell lock_manager with 182 signal pins
     lock_manager.v, lock_manager_func_ss_100C_1v60.sdc, lock_manager_ss_100C_1v60.spef
                                                  OpenSTA 3.1.0  pass  182 ports, clocks hclk and lk_clk; 722 port slacks equal to those of the project SDC (largest difference 0.0001 ns); ...
-    lock_manager.gds                             KLayout        pass  top cell lock_manager alone, 2865.80 x 1792.48 um, 532 cells, KLayout 0.30.12
+    lock_manager.gds                             KLayout        pass  top cell lock_manager alone, 2879.60 x 1800.64 um, 538 cells, KLayout 0.30.12
     pin names                                                   pass  10 views name the same 182 signal pins
 
-On release 1.1 all 13 lines passed again, with 537 cells in the GDS and
-an outline of 2864.88 x 1789.76 um, and the functional SDC's session at ss
-read a worst setup of +0.193 ns and a worst hold of +0.191 ns. On release
-1.2 all 13 passed with the same cell count and outline, and that session
-read +0.217 ns and +0.176 ns.
+The functional SDC's session at ss read a worst setup of +0.159 ns and a
+worst hold of +0.226 ns.
 
 ``make handoff-selftest`` links the views into a scratch folder, replaces
 one at a time with a broken copy, and passes only when the read-back fails

@@ -331,3 +331,63 @@ sign-off run recorded.
      - not run
      - 5.087
      - not counted
+   * - r32 (record in r28_trunk_clearance)
+     - 19094d1 with the blockages of 345d959
+     - ``make flow-finish``, stopped by hand in detail; trunks stage left 2 markers on trunks routed again
+     - -0.883 (global-route estimate)
+     - -1.708
+     - +0.051 (global-route estimate)
+     - 0
+     - 2 trunk markers
+     - 5.077
+     - not counted
+   * - r33 (record in r28_trunk_clearance)
+     - 5dbe59f (r32's build from the clock stage)
+     - route and trunks stages; trunks stage left 5 markers, stopped by hand
+     - -0.102 (global-route estimate)
+     - -0.196
+     - +0.159 (global-route estimate)
+     - 0
+     - 5 trunk markers
+     - 5.077
+     - not counted
+   * - r34 (record in r28_trunk_clearance)
+     - 52910d1
+     - ``make signoff`` in a clean clone, stopped in the route stage (GRT-0183)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 5.086
+     - not counted
+   * - r35 (record in r28_trunk_clearance)
+     - 52910d1 (r33's placement), with ``-diode_only`` trials on the clock databases of r34 and r35
+     - clock and route stages, stopped in the route stage (GRT-0183)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 5.077
+     - not counted
+   * - r36 (record in r28_trunk_clearance)
+     - 9086596 (r34's clock database)
+     - route and trunks stages; clock-net report on the trunks database: 5 exceptions
+     - +0.095 (global-route estimate)
+     - 0
+     - +0.248 (global-route estimate)
+     - 0
+     - 1 trunk marker
+     - 5.086
+     - not counted
+   * - release_1_3 (r37)
+     - 9086596
+     - ``make signoff`` in a clean clone, SIGNOFF PASS; own checks: clock-net report fails with 5 exceptions on 5 of 398 nets
+     - +0.154
+     - 0
+     - +0.085
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.086
+     - 24,227 and 6,110 diodes

@@ -6,90 +6,105 @@ it covers before its parity update, gets a grant when all of them are held,
 and releases them afterwards. Contending writers wait in first-in first-out
 chains per stripe. The block is closed on sky130hd at the long-life grade, at
 80 MHz (`lk_clk`), with an AHB-Lite register block on a 50 MHz fabric clock
-(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.2
-is signed off: its `make signoff` run (run r27) gives SIGNOFF PASS, and every
-one of the project's own checks passes, the clock-net report among them.
+(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.3
+passes sign-off: its `make signoff` run (run r37) gives SIGNOFF PASS. One of
+the project's own checks fails, the clock-net report, with 5 exceptions on 5
+of 398 trunk nets, so the clock-trunk target is missed (see Release 1.3).
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows the routed block of release 1.2: SRAMs in grey, the lock
+The picture shows the routed block of release 1.3: SRAMs in grey, the lock
 core in blue, the banks' read registers in green, the waiter unit in orange,
 the register block in red and clock cells in black. It is drawn by
 `make picture-routed` from the final database.
 
 ## Targets and results
 
-Release 1.2 is `make signoff`, run as the single target in a clean clone of
-commit d277037 with an empty build folder (run r27, `runs/release_1_2.rst`).
+Release 1.3 is `make signoff`, run as the single target in a clean clone of
+commit 9086596 with an empty build folder (run r37, `runs/release_1_3.rst`).
 It built every stage to GDS, the hand-off views and their read-back, the
-whole sign-off run and the own checks in 50 minutes, and ended with
+whole sign-off run and the own checks in 130 minutes, and ended with
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    own checks passed: scan-shift four-state clock-nets clock-skew derate-check
+    own checks failed: clock-nets
 
-`signoff/pending` holds one row of the project's own, the cell count, so no
-sign-off miss is excused. SRAM timing rests on the
-kit's typical-only views, so every slack that involves a macro is an
-estimate.
+`signoff/pending` holds two rows of the project's own, the clock trunks and
+the cell count. SRAM timing rests on the kit's typical-only views, so every
+slack that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | met (+0.143 ns) | r27 sign-off |
-| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.149 ns at tt) | r27 sign-off |
-| Hold at every corner, both modes | slack at least 0 | met (worst +0.080 ns at ff) | r27 sign-off |
-| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r27 sign-off and CI |
-| Requests accepted per cycle, collision-free | 1.0 | 1.0 | bench `workload`, r27 sign-off and CI |
-| Max transition on data | 1.0 ns | met (worst 0.595 ns at ss) | r27 sign-off |
-| Max capacitance | the cells' limits | met | r27 sign-off |
-| Clock-pin slew at tt (sign-off) | at most 150 ps | met (135.1 ps) | r27 sign-off |
-| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.319 ns at ss) | r27 sign-off |
-| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 2.848 to 3.316 ns at ss, at most 1.776 ns at tt and 1.216 ns at ff; `hclk` at most 1.226 ns at ss | r27, `make clock-skew` |
-| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.468 ns at ss, 0.235 ns at tt, 0.157 ns at ff; `hclk` 0.034 ns at ss | r27, `make clock-skew` |
-| Clock trunks on met3 and met4, double width and spacing | no exception | no exception on 403 nets; trunk metal on met1 and met2 only in via stacks and pin access, 245 um and 240 um in all | r27, `make clock-nets` |
-| Static IR drop | within 3% per rail | 0.343% on VDD, 0.326% on VSS | r27 sign-off |
-| Power at tt, `workload` activity | (no target) | 121.3 mW, of which the SRAMs 83.7 mW (estimate) | r27 sign-off |
-| Routing | clean | clean | r27 sign-off |
-| Antennas | clean | clean | r27 sign-off |
-| DRC, LVS | clean | clean | r27 sign-off |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2864.88 x 1789.76 um (5.127 mm2), 1.601:1, 45.98% at the floorplan | r27 and CI |
-| Cells as placed | about 36,000 | 21,576 cells and 5,015 antenna diodes, 36,870 taps aside (see Status) | r27 |
-| Scan | full scan, eight chains | 4,406 scan flops, 7 chains of 619 or 620 on `lk_clk` and 71 on `hclk`, shifted clean | r27, `make scan-shift` |
-| Coverage | 90% of lines and branches | 100% of 816 lines, 100% of 304 branches | r27 sign-off and CI |
-| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r27 sign-off and CI |
+| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | met (+0.154 ns) | r37 sign-off |
+| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.449 ns at tt) | r37 sign-off |
+| Hold at every corner, both modes | slack at least 0 | met (worst +0.085 ns at ff) | r37 sign-off |
+| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r37 sign-off and CI |
+| Requests accepted per cycle, collision-free | 1.0 | 1.0, also with a lone release every 4 to 16 cycles | bench `workload`, r37 sign-off and CI |
+| Max transition on data | 1.0 ns | met (worst 0.501 ns at ss) | r37 sign-off |
+| Max capacitance | the cells' limits | met | r37 sign-off |
+| Clock-pin slew at tt (sign-off) | at most 150 ps | met (126.5 ps) | r37 sign-off |
+| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.190 ns at ss) | r37 sign-off |
+| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 3.089 to 3.454 ns at ss, at most 1.849 ns at tt and 1.262 ns at ff; `hclk` at most 1.211 ns at ss | r37, `make clock-skew` |
+| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.365 ns at ss, 0.197 ns at tt, 0.158 ns at ff; `hclk` 0.043 ns at most | r37, `make clock-skew` |
+| Clock trunks on met3 and met4, double width and spacing | no exception | missed: 5 exceptions on 5 of 398 nets (3 met1 and met2 stretches, one 0.32 um gap between two trunks); no signal net closer than 0.6 um to a trunk | r37, `make clock-nets` |
+| Static IR drop | within 3% per rail | 0.348% on VDD, 0.342% on VSS | r37 sign-off |
+| Power at tt, `workload` activity | (no target) | 124.7 mW (estimate, SRAMs from their typical view) | r37 sign-off |
+| Routing | clean | clean | r37 sign-off |
+| Antennas | clean | clean | r37 sign-off |
+| DRC, LVS | clean | clean | r37 sign-off |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2879.60 x 1800.64 um (5.185 mm2), 1.599:1, 45.0% at the floorplan | r37 and CI |
+| Cells as placed | about 36,000 | 24,227 cells and 6,110 antenna diodes, 38,083 taps aside (see Status) | r37 |
+| Scan | full scan, eight chains | 4,922 scan flops, 7 chains of 693 on `lk_clk` and 71 on `hclk`, shifted clean | r37, `make scan-shift` |
+| Coverage | 90% of lines and branches | 100% of 828 lines, 100% of 309 branches | r37 sign-off and CI |
+| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r37 sign-off and CI |
 
-## Release 1.2
+## Release 1.3
 
-Closed at 1.2, against release 1.1 (run r21, `runs/release_1_1.rst`):
+Closed at 1.3, against release 1.2 (run r27, `runs/release_1_2.rst`):
 
-- The clock-net report, from 154 exceptions on 91 of 403 nets to none. The
-  router had run trunks on met1 and met2 wherever that was the shortest way
-  to a pin (run r22). The trunks are now routed on their own before any
-  signal net, with met1 and met2 blocked except in a small window round each
-  trunk pin. Trunks that break the antenna ratio get a diode and are routed
-  again alone. Every trunk is then held as special wiring while the signal
-  nets and their antenna rounds are routed, so the router never rips one up
-  (runs r23 to r25).
-- Nothing that release 1.1 closed was given back: setup at ss is +0.143 ns
-  (+0.131 ns at 1.1), hold at ff +0.080 ns (+0.079 ns), and routing,
-  antennas, DRC and LVS are clean.
+- A request that meets a full set now counts as waiting for room until it is
+  granted, also while it waits in a chain, and the retry guard holds the
+  acquire port until every such request is granted. Seven requesters that
+  restart at once on two full sets had left one of them without a grant for
+  ever. In the bench's full-set runs every request is now granted within
+  1300 cycles, the longest after 1193.
+- `acq_ready` falls after an acquire that issued while another operation
+  waited only when the next slot is not already free. A lone release among
+  acquires no longer costs a slot: the ports take one request per cycle with
+  a release every 4 to 16 cycles, where they took 0.75 to 0.94.
+- A window depth below 7 stops elaboration (`make depth-guard`, in CI).
+- The clock-net report measures the clearance of every trunk shape on met3
+  and met4 to the metal of any other net. Release 1.2's layout has 356
+  signal wires and vias closer than 0.6 um to 79 trunks (run r28). The detail
+  stage now holds each trunk shape with a blockage one spacing wider, and no
+  signal net of release 1.3 comes closer than 0.6 um to a trunk.
 
-Open at 1.2, in `signoff/pending` with its figure and cause:
+Open at 1.3, in `signoff/pending` with its figure and cause:
 
+- The clock trunks are not all on met3 and met4 at double spacing, so this
+  target is missed. The clock-net report lists 5 exceptions on 5 of 398
+  trunk nets. Three are met1 and met2 stretches that the trunk pass left on
+  this placement (4.2 um away from any pin, 5.6 and 6.7 um at a pin). The
+  other two are one met3 gap of 0.32 um between a clock gate's input trunk
+  and its output trunk, which the trunks stage left when it routed trunks
+  with new diodes again beside the held ones (runs r36 and r37).
 - The cell count, below the plan's 36,000 because the function needs no
   more (see `doc/plan.rst`, section Sizes and margins).
 
 ## Status
 
-- RTL is frozen at commit a0589dd. From here on an RTL change needs a reason
-  from a report, a review finding or a failing test, named in its commit
-  message.
+- RTL was frozen at commit a0589dd. Each change since has a reason from a
+  report, a review finding or a failing test, named in its commit message.
+  Release 1.3 changed the retry guard, the issue turns, the window's depth
+  check, the `acq_ready` cone and the slot lists' flags (commits 0dc2762 to
+  5b26c6e).
 - The clock trees are the flow's own design (see `doc/plan.rst`, section
   Clock trees): a binary tree of inverters over branches and leaves, with a
   delay cell in front of each early leaf. The leaves are matched on global
   routes, each delay cell is placed against its leaf, and every tree cell
   is fixed in place after the clock stage. The trunks are routed before the
   signal nets, in the route and trunks stages, and held as special wiring
-  while the detail stage routes the rest.
+  while the detail stage routes the rest, with a blockage round each trunk
+  shape on met3 and met4 that keeps other nets at twice the spacing.
 - The ECO stage (`make flow-eco`) extracts its own parasitics, but its
   rounds lost slack on runs r13 and r15 (full and incremental reroute), so
   it is not part of the chain to GDS.
@@ -97,10 +112,18 @@ Open at 1.2, in `signoff/pending` with its figure and cause:
   `set_max_transition` takes no pins (STA-0100). The flow holds them to
   0.5 ns through its run-time copy of the SRAM view, and sign-off to the
   SDC's 1.0 ns.
+- The global router's incremental reroute after the route stage's diodes
+  stops now and then with GRT-0183 (heap underflow during 3D maze routing)
+  on a net that crosses an SRAM row. The stage then routes the block again in
+  full and takes the repair up again, three attempts at most (runs r34 to
+  r36).
 - The global router writes a congestion report into the working folder,
   under a file name made of `repair_design`'s option names, when an
   incremental route during the clock or route stage ends with overflow.
   The file is not part of the project, and `.gitignore` keeps it out.
+- `runs/tools` holds the scripts of the trunk-stretch study of run r22.
+  They run on the databases of commit da4cffb (release 1.1) and are not
+  part of the build or CI.
 - Test inputs: the project keeps no input files for its tests. The
   testbench builds its stimulus in SystemVerilog (`tb/`), and each
   self-test writes its broken inputs under `build/` when it runs, so there
@@ -116,7 +139,7 @@ OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through global placement with its gates, the floorplan check, and `signoff --early` |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the window-depth check, the flow through global placement with its gates, the floorplan check, and `signoff --early` |
 | `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run` in both modes, then the own checks; hours |
 | `make own-checks` | scan shift and four-state simulations of the final netlist, the clock-net report, clock insertion and skew, the slow-corner derate |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
