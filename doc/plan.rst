@@ -627,16 +627,29 @@ of 403 nets in release 1.1 (run r22). The trunks are therefore routed on their
 own, before any signal net, with met1 and met2 blocked over the whole core
 except a window around each trunk pin. The window is the pin's box grown by
 0.8 um, room for the via stack, so a trunk can leave met3 and met4 only at a
-pin. Where two pins of different trunks are close, their windows stop short of
-the midline between them, with a blocked strip of 0.2 um, but keep at least
-0.2 um round each pin for the contact's met1 pad.
+pin. A pin longer than 2 um on an axis opens its window only over the middle
+2 um: the input of a ``clkinv_16`` is 8.6 um long and its output 9.9 um, and
+over the whole pin a trunk ran 6 um of met1 along its own output (run r37).
+Where two trunk pins are close, of two trunks or of one, their windows stop
+short of the midline between them, with a blocked strip of 0.2 um, but keep at
+least 0.2 um round each pin for the contact's met1 pad. Joined windows of one
+trunk let it run 5.6 um of met1 and met2 from one pin to the next (run r37).
 
 The router keeps its copy of the blockages until its session ends, so each
 later routing step runs in a session of its own. A trunk that breaks the
-antenna ratio gets a diode beside its gate. Those trunks, any that the trunk
-pass left with a router marker, and every trunk with a pin within 3 um of
-theirs are routed again with the windows, the diode's pin included, while
-the other trunks are held. The signal nets follow.
+antenna ratio gets a diode beside its gate. If any trunk has a new diode, a
+router marker of the trunk pass other than one against a blockage, or a
+stretch off met3 and met4 that is longer than 4.5 um or touches none of its
+pins, every trunk is routed again as in the trunk pass, the diodes' pins with
+windows of their own. Those trunks alone, routed again beside the others held
+as fixed wiring, kept only the layer's spacing from them (a gap of 0.32 um in
+release 1.3, run r37), and with blockages round the held ones they were left
+with nine router markers (run r38). Routed again, a trunk can break the ratio
+where the pass's wire did not, since a stretch of met3 that reaches the driver
+only through met4 counts against the gate alone (run r40). The trunks stage
+therefore works in rounds, each a session of its own, up to four, and a round
+whose wires need no diode, have no marker and no long stretch ends them. The
+signal nets follow.
 While they are routed, and through the antenna rounds after them, every trunk
 stands as special wiring, a copy of its own wire, so that the router routes
 round the trunks and never rips one up. A trunk read back as an ordinary net

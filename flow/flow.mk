@@ -107,19 +107,29 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_STAMPS)/cts | $(FLOW_DIR)/3_place.odb
 
 flow-cts: $(FLOW_DIR)/4_cts.odb
 
-# Global routing, repair and the clock trunks
+# Global routing and repair
 $(FLOW_STAMPS)/route: FORCE $(FLOW_STAMPS)/cts
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/cts $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/route.tcl flow/lib/trunks.tcl)
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/cts $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/route.tcl)
 
-$(FLOW_DIR)/5_trunk_pass.odb: $(FLOW_STAMPS)/route | $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_repair.odb: $(FLOW_STAMPS)/route | $(FLOW_DIR)/4_cts.odb
 	$(call flow_run,route,$(OPENROAD_RUN) flow/lock_manager/route.tcl)
 
-# Antenna diodes on the trunks
-$(FLOW_STAMPS)/trunks: FORCE $(FLOW_STAMPS)/route
-	$(call flow_stamp,$@,$(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/trunks.tcl flow/lib/trunks.tcl)
+# The clock trunks alone
+$(FLOW_STAMPS)/pass: FORCE $(FLOW_STAMPS)/route
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/route $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/pass.tcl flow/lib/trunks.tcl)
+
+$(FLOW_DIR)/5_trunk_pass.odb: $(FLOW_STAMPS)/pass | $(FLOW_DIR)/5_repair.odb
+	$(call flow_run,pass,$(OPENROAD_RUN) flow/lock_manager/pass.tcl)
+
+# Antenna diodes on the trunks, in up to four rounds
+$(FLOW_STAMPS)/trunks: FORCE $(FLOW_STAMPS)/pass
+	$(call flow_stamp,$@,$(FLOW_STAMPS)/pass $(FLOW_COMMON) $(FLOW_SDC) flow/lock_manager/trunks.tcl flow/lib/trunks.tcl)
 
 $(FLOW_DIR)/5_trunks.odb: $(FLOW_STAMPS)/trunks | $(FLOW_DIR)/5_trunk_pass.odb
-	$(call flow_run,trunks,$(OPENROAD_RUN) flow/lock_manager/trunks.tcl)
+	$(call flow_run,trunks_1,TRUNKS_ROUND=1 $(OPENROAD_RUN) flow/lock_manager/trunks.tcl)
+	$(call flow_run,trunks_2,TRUNKS_ROUND=2 $(OPENROAD_RUN) flow/lock_manager/trunks.tcl)
+	$(call flow_run,trunks_3,TRUNKS_ROUND=3 $(OPENROAD_RUN) flow/lock_manager/trunks.tcl)
+	$(call flow_run,trunks_4,TRUNKS_ROUND=4 $(OPENROAD_RUN) flow/lock_manager/trunks.tcl)
 
 # Detailed routing of the signal nets, with fill cells
 $(FLOW_STAMPS)/detail: FORCE $(FLOW_STAMPS)/trunks

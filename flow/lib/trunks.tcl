@@ -194,11 +194,11 @@ proc trunk::block {nets} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set grow [expr {round($::trunk_window * [$tech getDbUnitsPerMicron])}]
+    set span [expr {round($::trunk_pin_span * [$tech getDbUnitsPerMicron])}]
     set pins {}
     foreach net $nets {
         foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend pins [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend pins [list $net {*}[middle [$iterm getBBox] $span]]
         }
     }
     set gap [expr {round($::trunk_separation * [$tech getDbUnitsPerMicron])}]
@@ -216,9 +216,29 @@ proc trunk::block {nets} {
     puts "trunks: [llength $windows] pin windows, [llength $blockages] blockages"
 }
 
-# Each pin's box grown by the given room, except toward a pin of another
-# trunk. There the two windows stop short of the midline between the pins,
-# so that a trunk cannot pass from one window into the next on met1 or met2.
+# The middle of a pin's box, at most the given span (dbu) long on each axis.
+# A clkinv_16 has a pin 8.6 um long on met1 and another 9.9 um long on li1.
+# With the window over the whole pin, a trunk ran 6 um along met1 above its
+# own pin to join two via stacks (run r37). Both pins have metal across their
+# middle.
+proc trunk::middle {box span} {
+    set corners {}
+    foreach {low high} [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {
+        if {$high - $low > $span} {
+            set low [expr {($low + $high - $span) / 2}]
+            set high [expr {$low + $span}]
+        }
+        lappend corners $low $high
+    }
+    lassign $corners x0 x1 y0 y1
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Each pin's box grown by the given room, except toward any other trunk pin.
+# There the two windows stop short of the midline between the pins, so that
+# a trunk cannot pass from one window into the next on met1 or met2. Two pins
+# of one trunk are kept apart too: with their windows joined, a trunk ran
+# 5.6 um of met1 and met2 from one pin to the next (run r37).
 proc trunk::separate {pins grow gap least} {
     set windows {}
     foreach pin $pins {
@@ -229,7 +249,7 @@ proc trunk::separate {pins grow gap least} {
         set top [expr {$y1 + $grow}]
         foreach other $pins {
             lassign $other other_net ox0 oy0 ox1 oy1
-            if {$other_net eq $net} {
+            if {$other eq $pin} {
                 continue
             }
             if {$ox1 <= $left - $grow || $ox0 >= $right + $grow || $oy1 <= $bottom - $grow || $oy0 >= $top + $grow} {
@@ -282,8 +302,15 @@ proc trunk::marked {report} {
         set handle [open $report]
         set text [read $handle]
         close $handle
-        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-            dict set marked $name 1
+        # A marker between a trunk and a blockage of the pass goes with the
+        # blockage, and it is not counted.
+        foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+            if {[string match "*obstruction:*" $sources]} {
+                continue
+            }
+            foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+                dict set marked $name 1
+            }
         }
     }
     set nets {}
@@ -295,42 +322,104 @@ proc trunk::marked {report} {
     return $nets
 }
 
-# The given trunks and every trunk with a pin within the distance (um) of
-# one of theirs. A delay cell abuts its leaf, so the trunk into the delay
-# cell and the one out of it meet within a micron, and one of them routed
-# again round the other held fixed can find no room (run r32).
-proc trunk::with_neighbours {nets distance} {
-    set reach [expr {round($distance * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    set given {}
-    set boxes {}
+# Trunks with a connected stretch of wire off met3 and met4 that is longer
+# than the given length (um), or that touches no pin of the trunk. The trunk
+# pass of run r37 left one of 3.4 um on met1 where a trunk dipped into the
+# window of another trunk's pin, and others along long pins.
+proc trunk::stretched {nets length} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set limit [expr {$length * $dbu}]
+    set result {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
     foreach net $nets {
-        dict set given $net 1
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set result $nets
-    foreach net [nets] {
-        if {[dict exists $given $net]} {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
             continue
         }
-        set near 0
+        set pins {}
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
-            foreach other $boxes {
-                lassign $other x0 y0 x1 y1
-                if {[$box xMin] <= $x1 + $reach && [$box xMax] >= $x0 - $reach
-                        && [$box yMin] <= $y1 + $reach && [$box yMax] >= $y0 - $reach} {
-                    set near 1
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        # Shapes off the trunk layers as {layers box}
+        set shapes {}
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$shape cget -layer] getName]]
+                }
+                if {[llength [lsearch -all -inline -regexp $layers {^met[34]$}]]} {
+                    continue
+                }
+                lappend shapes [list $layers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$box isVia]]
+            }
+        }
+        # Connected groups: shapes that share a layer and touch
+        set count [llength $shapes]
+        set group {}
+        for {set index 0} {$index < $count} {incr index} {
+            lappend group $index
+        }
+        for {set first 0} {$first < $count} {incr first} {
+            lassign [lindex $shapes $first] first_layers first_box
+            for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+                lassign [lindex $shapes $second] second_layers second_box
+                set shared 0
+                foreach layer $first_layers {
+                    if {$layer in $second_layers} {
+                        set shared 1
+                    }
+                }
+                if {!$shared || ![touch $first_box $second_box]} {
+                    continue
+                }
+                set from [lindex $group $second]
+                set to [lindex $group $first]
+                for {set index 0} {$index < $count} {incr index} {
+                    if {[lindex $group $index] == $from} {
+                        lset group $index $to
+                    }
                 }
             }
         }
-        if {$near} {
-            lappend result $net
+        set lengths {}
+        set at_pin {}
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $shapes $index] layers box via
+            set key [lindex $group $index]
+            lassign $box x0 y0 x1 y1
+            set long [expr {$via ? 0 : max($x1 - $x0, $y1 - $y0) - min($x1 - $x0, $y1 - $y0)}]
+            dict incr lengths $key $long
+            foreach pin $pins {
+                if {[touch $box $pin]} {
+                    dict set at_pin $key 1
+                }
+            }
+        }
+        dict for {key total} $lengths {
+            if {$total > $limit || ![dict exists $at_pin $key]} {
+                lappend result $net
+                break
+            }
         }
     }
     return $result
+}
+
+proc trunk::touch {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
 }
 
 # Every net but the given ones
@@ -456,38 +545,4 @@ proc trunk::release {} {
     }
     puts "trunks: [llength $held] nets released"
     set held {}
-}
-
-# The given trunks routed again on their own, every other trunk held as
-# it is
-proc trunk::reroute {nets drc_report} {
-    set given {}
-    foreach net $nets {
-        dict set given $net 1
-    }
-    set others {}
-    foreach net [nets] {
-        if {![dict exists $given $net]} {
-            lappend others $net
-        }
-    }
-    take_guides
-    hold $others
-    give_guides $nets
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    block $nets
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    unblock
-    release
-    foreach net $nets {
-        if {[$net getWire] eq "NULL"} {
-            error "trunks: [$net getName] not routed"
-        }
-    }
-    puts "trunks: [llength $nets] nets routed again, [markers $drc_report] router markers"
-    give_guides [others $nets]
 }

@@ -1,8 +1,7 @@
-# Global routing, repair and the clock trunks
+# Global routing and repair
 source flow/lock_manager/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
-source flow/lib/trunks.tcl
 
 set ::clock_tree_built 1
 flow::open_stage 4_cts
@@ -88,9 +87,4 @@ check_placement -verbose
 estimate_parasitics -global_routing
 flow::report_timing_summary 5_route_estimate
 
-# Clock trunks first, on met3 and met4 down to their pins. See the
-# specification, section Clock trees. The detailed router keeps its own copy
-# of the blockages for the rest of the session, so the trunks' diodes and the
-# signal nets follow in stages of their own (run r23).
-trunk::route $report_dir/5_trunk_pass.drc.rpt
-flow::save 5_trunk_pass
+flow::save 5_repair

@@ -120,16 +120,20 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
 # distance (um) of a trunk pin. With 0.8 um the trunks of run r23 found room
 # for every via stack, with no router marker.
 set trunk_window 0.8
+# A pin longer than this (um) on an axis opens a window only over its middle,
+# so that no met1 or met2 run along a pin outgrows the 5 um of pin access.
+set trunk_pin_span 2.0
 set trunk_blocked_layers {met1 met2}
-# Windows of two different trunks stop short of the midline between their
-# pins, with a blocked strip between them, but leave at least the last
+# Windows of two trunk pins stop short of the midline between the pins, with
+# a blocked strip between them, but leave at least the last
 # figure round every pin for the contact's met1 pad (run r23: 0.3 left four
 # exceptions, 0.2 one, none at all left 67 router markers).
 set trunk_separation 0.2
 set trunk_window_least 0.2
-# Trunks routed again after the trunk pass take along every trunk with a pin
-# this close (um), so that abutting tree cells are routed together.
-set trunk_neighbour_reach 3.0
+# The trunks stage routes every trunk again if one has a stretch off met3 and
+# met4 longer than this (um), or one that touches no pin of the trunk: the
+# 5 um of pin access that the clock-net report allows.
+set trunk_access_length 5.0
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 50
 set routed_antenna_margin 10
