@@ -323,9 +323,10 @@ proc trunk::marked {report} {
 }
 
 # Trunks with a connected stretch of wire off met3 and met4 that is longer
-# than the given length (um), or that touches no pin of the trunk. The trunk
-# pass of run r37 left one of 3.4 um on met1 where a trunk dipped into the
-# window of another trunk's pin, and others along long pins.
+# than the given length (um), or that touches no pin of the trunk, a port's
+# pin included. The trunk pass of run r37 left one of 3.4 um on met1 where a
+# trunk dipped into the window of another trunk's pin, and others along long
+# pins.
 proc trunk::stretched {nets length} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set limit [expr {$length * $dbu}]
@@ -342,6 +343,13 @@ proc trunk::stretched {nets length} {
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
             lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
         }
         # Shapes off the trunk layers as {layers box}
         set shapes {}
