@@ -159,7 +159,9 @@ Three scripts check the routed block against the clock and derate targets that
 ``signoff`` does not measure. They read the database and the extracted SPEF
 files of the finish stage and do not build them, so a missing input fails the
 check. ``make layout-checks`` runs all three, and ``make layout-selftest``
-runs each of them on a bad input.
+runs each of them on a bad input made from the same database. ``make
+own-checks``, and with it ``make signoff``, runs the self-tests after the
+checks.
 
 ``make clock-nets`` writes the clock-net report that goes with the hand-off.
 The report lists each clock net above the leaf level, from each clock port

@@ -391,3 +391,53 @@ sign-off run recorded.
      - 0 (DRC and router); 0 antenna nets
      - 5.086
      - 24,227 and 6,110 diodes
+   * - r38 (record in r38_trunk_rounds)
+     - d53fe3c and uncommitted trunk changes (r37's trunk-pass database)
+     - trunk pass and trunks stage by hand; clock-net report on the trunks database: 5 exceptions
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 9 trunk markers
+     - 5.086
+     - not counted
+   * - r39 (record in r38_trunk_rounds)
+     - d53fe3c and uncommitted trunk changes (r37's trunk-pass database)
+     - trunk pass and trunks stage by hand; clock-net report 0 exceptions; one trunk over the antenna ratio
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 4 markers against blockages
+     - 5.086
+     - not counted
+   * - r40 (record in r38_trunk_rounds)
+     - draft of 207277a (r37's clock database)
+     - route, trunk pass and one trunks round by hand; clock-net report 0 exceptions; one trunk over the antenna ratio
+     - +0.095 (global-route estimate)
+     - 0
+     - +0.032 (global-route estimate)
+     - 0
+     - 4 markers against blockages
+     - 5.086
+     - not counted
+   * - r41 (record in r38_trunk_rounds)
+     - 207277a, aed14ba (r40's trunks database)
+     - trunks rounds 2 and 3 by hand; round 2: 0 trunks over the ratio, clock-net report 0 exceptions
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2 markers against blockages
+     - 5.086
+     - not counted
+   * - r42 (record in r38_trunk_rounds)
+     - aed14ba (r41's round-two database)
+     - detail and finish by hand; clock-net report 0 exceptions; signoff groups routing, antenna, slack, electrical, clocks pass
+     - +0.140
+     - 0
+     - +0.085
+     - 0
+     - 0 (router)
+     - 5.086
+     - not counted

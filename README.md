@@ -90,6 +90,31 @@ Open at 1.3, in `signoff/pending` with its figure and cause:
 - The cell count, below the plan's 36,000 because the function needs no
   more (see `doc/plan.rst`, section Sizes and margins).
 
+## Since release 1.3
+
+The flow on main has changed in the trunk stages since release 1.3 (commits
+207277a and aed14ba, record in `runs/r38_trunk_rounds.rst`). No `make
+signoff` of these commits has been run, so release 1.3 above stays the
+signed-off layout and its figures stand.
+
+- The trunk pass is a stage of its own after the route stage.
+- A pin window on met1 and met2 covers at most the middle 2 um of a long
+  pin, and every two trunk pins, also of one trunk, get separate windows.
+  This removes the three stretches of release 1.3.
+- The trunks stage no longer routes a few trunks again beside the others
+  held. While a trunk has a new diode, a router marker or a stretch off
+  met3 and met4, it routes every trunk again as in the trunk pass, in up to
+  four rounds, each a session of its own. This removes the 0.32 um gap.
+- On release 1.3's placement, run stage by stage by hand (runs r40 to r42),
+  the trunks stage settled in its second round, and the clock-net report on
+  the final database had 0 exceptions on 398 trunk nets and no other net's
+  metal within 0.60 um of a trunk. The layout self-tests, clock skew and
+  derate checks passed on it, and the sign-off groups routing, antenna,
+  slack (setup +0.140 ns at ss, hold +0.085 ns at ff), electrical and
+  clocks passed. This is a preview, not a release.
+- `make own-checks`, and with it `make signoff`, now also runs the layout
+  self-tests on the database that it checks.
+
 ## Status
 
 - RTL was frozen at commit a0589dd. Each change since has a reason from a
@@ -102,7 +127,7 @@ Open at 1.3, in `signoff/pending` with its figure and cause:
   delay cell in front of each early leaf. The leaves are matched on global
   routes, each delay cell is placed against its leaf, and every tree cell
   is fixed in place after the clock stage. The trunks are routed before the
-  signal nets, in the route and trunks stages, and held as special wiring
+  signal nets, in the trunk pass and trunks stages, and held as special wiring
   while the detail stage routes the rest, with a blockage round each trunk
   shape on met3 and met4 that keeps other nets at twice the spacing.
 - The ECO stage (`make flow-eco`) extracts its own parasitics, but its
@@ -141,7 +166,7 @@ OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the window-depth check, the flow through global placement with its gates, the floorplan check, and `signoff --early` |
 | `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run` in both modes, then the own checks; hours |
-| `make own-checks` | scan shift and four-state simulations of the final netlist, the clock-net report, clock insertion and skew, the slow-corner derate |
+| `make own-checks` | scan shift and four-state simulations of the final netlist, the clock-net report, clock insertion and skew, the slow-corner derate, then the layout self-tests on the same database |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make model` | both Murphi models (not in CI) |
 | `make flow-place`, `flow-route`, `flow-finish` | the flow up to that stage |
