@@ -433,11 +433,11 @@ sign-off run recorded.
      - not counted
    * - r42 (record in r38_trunk_rounds)
      - aed14ba (r41's round-two database)
-     - detail and finish by hand; clock-net report 0 exceptions; signoff groups routing, antenna, slack, electrical, clocks pass
+     - detail and finish by hand; clock-net report 0 exceptions; signoff groups routing, antenna, slack, electrical, clocks, LVS and DRC pass
      - +0.140
      - 0
      - +0.085
      - 0
-     - 0 (router)
+     - 0 (DRC and router)
      - 5.086
      - not counted

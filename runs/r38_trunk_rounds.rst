@@ -157,5 +157,10 @@ release 1.3's, and no ``make signoff`` of the commit has been run.
   routing,antenna,drc,lvs,slack,electrical,clocks``: electrical 19 of 19,
   slack 45 of 45, antenna 1 of 1, clocks 16 of 16 and routing 6 of 6
   passed. Worst setup +0.140 ns at ss, +3.442 at tt, +4.155 at ff; hold
-  +0.235, +0.173 and +0.085 ns; shift setup +5.337 ns at ss. DRC and LVS:
-  see below.
+  +0.235, +0.173 and +0.085 ns; shift setup +5.337 ns at ss. LVS 11 of 11
+  and DRC 3 of 3 passed (40 minutes for DRC). The verdict line of this
+  partial run::
+
+      SIGNOFF PARTIAL lock_manager (not signed off): 7 passed; not run: lock, design, bench, ...
+
+Next: ``make signoff`` of the commit in a clean clone, as the release run.

@@ -110,8 +110,8 @@ signed-off layout and its figures stand.
   the final database had 0 exceptions on 398 trunk nets and no other net's
   metal within 0.60 um of a trunk. The layout self-tests, clock skew and
   derate checks passed on it, and the sign-off groups routing, antenna,
-  slack (setup +0.140 ns at ss, hold +0.085 ns at ff), electrical and
-  clocks passed. This is a preview, not a release.
+  slack (setup +0.140 ns at ss, hold +0.085 ns at ff), electrical, clocks,
+  LVS and DRC passed. This is a preview, not a release.
 - `make own-checks`, and with it `make signoff`, now also runs the layout
   self-tests on the database that it checks.
 
