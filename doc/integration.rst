@@ -10,11 +10,11 @@ given in the interface specification, and the inside of the block in the
 specification.
 
 Every figure that comes from a run of the flow is collected in the two
-tables of section Figures of release 1.3, and the pin tables are generated
-from the abstract of that release. Release 1.3 passes sign-off (SIGNOFF PASS), and every one of the project's
-own checks passes except the clock-net report, which lists 5 exceptions on
-5 of 398 trunk nets. The items that remain
-open are listed in section Open items.
+tables of section Figures of release 1.4, and the pin tables are generated
+from the abstract of that release. Release 1.4 is signed off. Its ``make
+signoff`` run gives SIGNOFF PASS, and every one of the project's own checks
+passes, the clock-net report with no exception among them. The items that
+remain open are listed in section Open items.
 
 Views
 -----
@@ -81,7 +81,7 @@ becomes 5.0 ns plus the late clock arrival at the reference register.
 We checked the conversion by timing. The read-back times the netlist with the
 hand-off SDC and SPEF in plain OpenSTA. The worst setup and hold slack of each
 port, for rising and falling data, must equal the slack that the project SDC
-gives in the hand-off session within 1 ps (table Figures of release 1.3,
+gives in the hand-off session within 1 ps (table Figures of release 1.4,
 other).
 
 Timing models
@@ -112,7 +112,7 @@ Three points matter when the models are used at chip level:
 - A model has one clock-to-output delay, the late one, which OpenSTA also
   uses for hold. Hold at a receiver of the block outputs must be checked
   with the netlist and SPEF, or against the output hold slacks in table
-  Figures of release 1.3 (timing).
+  Figures of release 1.4 (timing).
 - Time the models with propagated clocks. With ideal clocks OpenSTA takes
   the clock-tree delay inside the block out of the arcs of the model.
 
@@ -120,18 +120,18 @@ Placement and routing
 ---------------------
 
 The block is a rectangle with its origin at the lower left corner. Its
-outline is in table Figures of release 1.3 (other). The signal pins are on
+outline is in table Figures of release 1.4 (other). The signal pins are on
 met3 at the west and east edges (0.80 by 0.30 um) and on met2 at the south
 edge (0.14 by 0.485 um). The clock pins are larger, 2.00 by 0.60 um for
 ``lk_clk`` and 0.28 by 2.00 um for ``hclk``. The north edge has no pin. The
 tables below are generated from the hand-off abstract by
 ``doc/pin_table.py``::
 
-    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.3" --update doc/integration.rst
+    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.4" --update doc/integration.rst
 
 .. pin tables begin
 
-.. list-table:: Signal pins, from the abstract of release 1.3
+.. list-table:: Signal pins, from the abstract of release 1.4
    :header-rows: 1
 
    * - Side
@@ -295,7 +295,7 @@ tables below are generated from the hand-off abstract by
      - met2
      - x 1460.73
 
-.. list-table:: Supply pins, from the abstract of release 1.3
+.. list-table:: Supply pins, from the abstract of release 1.4
    :header-rows: 1
 
    * - Net
@@ -369,7 +369,7 @@ Clocks
 Each clock has a separate tree inside the block, which the flow builds and
 balances itself (specification, section Clock trees). The insertion delay from
 each clock pin to the registers and SRAM clock pins, at each corner, is in
-table Figures of release 1.3 (timing). The clock tree of the chip should bring
+table Figures of release 1.4 (timing). The clock tree of the chip should bring
 each clock to the block pin early by the insertion delay of the block, so that
 the registers of the block are clocked together with those of its neighbours.
 
@@ -461,14 +461,14 @@ least two cycles while ``hresetn`` is low.
      - After their own domain's reset
      - During and after a reset of the other domain
    * - ``acq_ready``, ``rel_ready``
-     - +4.039, +1.878 ns
-     - +5.588, +0.984 ns
-     - +6.152, +0.601 ns
+     - low
+     - low during the table clear, then high
+     - unchanged, but ``ENABLE`` is 1 again after ``hresetn``, so
        ``acq_ready`` rises even if software had cleared it
    * - ``gnt_valid``, ``gnt_tag``
-     - +3.602, +1.571 ns
-     - +4.742, +0.828 ns
-     - +5.166, +0.506 ns
+     - ``gnt_valid`` low, queued grants lost
+     - ``gnt_valid`` low until an acquire is granted
+     - unchanged
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - ``hrdata`` 0 and ``hresp`` low, and ``hreadyout`` high from the first
        ``hclk`` edge after ``hresetn`` falls, with the bus idle
@@ -488,7 +488,7 @@ cycle in every bank, for 256 ``lk_clk`` cycles. ``acq_ready`` and
 stages and the ready flops, both are first high in ``lk_clk`` cycle 259 after
 the reset pin rises (``acq_ready`` only with ``ENABLE`` set). The gate-level
 four-state simulation of each run measures this cycle for ``acq_ready`` (table
-Figures of release 1.3, other). With ``hresetn`` high, a ``CTRL`` value
+Figures of release 1.4, other). With ``hresetn`` high, a ``CTRL`` value
 written while the lock domain is in reset is in force when the clear ends. In
 scan mode both synchronizers are bypassed, and the tester drives the resets
 directly. The register logic then runs from the second ``hclk`` edge after
@@ -549,7 +549,7 @@ The IR drop is static, with each rail fed from its 130 met5 pin shapes as
 ideal sources. The limit of 3% of 1.8 V (54 mV) per rail holds for the sum of
 the drop in the chip up to the pins of the block and the drop inside the
 block. The chip grid may therefore drop at most 54 mV less the figure of the
-block at its pins (table Figures of release 1.3, other).
+block at its pins (table Figures of release 1.4, other).
 
 Grade
 -----
@@ -610,15 +610,15 @@ the 1.0 ns data limit (``[[timing.macro_pin]]`` in
 takes no pins (STA-0100). An integrator who reads the view of the kit
 unchanged will see those pins reported over their limit.
 
-Figures of release 1.3
+Figures of release 1.4
 ----------------------
 
-Release 1.3 is run r37, ``make signoff`` in a clean clone of commit
-9086596, which built every stage from synthesis on. All figures below come
+Release 1.4 is run r43, ``make signoff`` in a clean clone of commit
+b11cf21, which built every stage from synthesis on. All figures below come
 from that run, namely its hand-off views and their read-back, its whole
 sign-off run and its own checks. Corners are ss, tt and ff in that order.
 
-.. list-table:: Figures of release 1.3, timing
+.. list-table:: Figures of release 1.4, timing
    :header-rows: 1
 
    * - Figure
@@ -627,54 +627,54 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - ff_n40C_1v95
      - Source
    * - ``lk_clk`` insertion, late (min, mean, max)
-     - 3.089, 3.296, 3.454 ns
-     - 1.652, 1.769, 1.849 ns
-     - 1.104, 1.209, 1.262 ns
+     - 3.110, 3.319, 3.443 ns
+     - 1.660, 1.782, 1.859 ns
+     - 1.112, 1.218, 1.268 ns
      - ``make clock-skew``
    * - ``lk_clk`` insertion, early (min, mean, max)
-     - 2.608, 2.781, 2.914 ns
-     - 1.495, 1.600, 1.673 ns
-     - 0.999, 1.094, 1.142 ns
+     - 2.625, 2.801, 2.907 ns
+     - 1.502, 1.612, 1.682 ns
+     - 1.006, 1.102, 1.147 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, late (min, mean, max)
-     - 1.185, 1.198, 1.211 ns
-     - 0.608, 0.631, 0.650 ns
-     - 0.405, 0.427, 0.445 ns
+     - 1.190, 1.203, 1.214 ns
+     - 0.610, 0.634, 0.654 ns
+     - 0.406, 0.429, 0.447 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, early (min, mean, max)
-     - 1.006, 1.017, 1.027 ns
-     - 0.550, 0.571, 0.588 ns
-     - 0.366, 0.386, 0.403 ns
+     - 1.011, 1.021, 1.031 ns
+     - 0.551, 0.574, 0.592 ns
+     - 0.368, 0.388, 0.405 ns
      - ``make clock-skew``
    * - skew, late arrivals (``lk_clk``, ``hclk``)
-     - 0.365, 0.026 ns
-     - 0.197, 0.043 ns
-     - 0.158, 0.040 ns
+     - 0.333, 0.024 ns
+     - 0.199, 0.045 ns
+     - 0.156, 0.041 ns
      - ``make clock-skew``
    * - mean clock arrival, the budgets' origin (``lk_clk``, ``hclk``)
-     - 3.043, 1.107 ns
-     - 1.689, 0.602 ns
-     - 1.156, 0.407 ns
+     - 3.065, 1.112 ns
+     - 1.701, 0.604 ns
+     - 1.164, 0.409 ns
      - sign-off
    * - port registers' largest distance from the mean (``lk_clk``, ``hclk``)
-     - 0.190, 0.012 ns
-     - 0.101, 0.023 ns
-     - 0.064, 0.021 ns
+     - 0.194, 0.011 ns
+     - 0.104, 0.023 ns
+     - 0.064, 0.022 ns
      - sign-off
    * - setup, ``func`` (worst, endpoints missing)
-     - +0.154 ns, none
-     - +3.449 ns
-     - +4.159 ns
+     - +0.140 ns, none
+     - +3.442 ns
+     - +4.155 ns
      - sign-off
    * - hold and removal, ``func``
-     - +0.231 ns
-     - +0.172 ns
+     - +0.235 ns
+     - +0.173 ns
      - +0.085 ns
      - sign-off
    * - setup and hold, ``shift``
-     - +5.297, +0.255 ns
-     - +8.970, +0.172 ns
-     - +10.294, +0.085 ns
+     - +5.337, +0.255 ns
+     - +8.923, +0.173 ns
+     - +10.161, +0.085 ns
      - sign-off
    * - data transition over 1.0 ns, both modes (pins, worst)
      - none, worst 0.501 ns
@@ -687,39 +687,39 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - none
      - sign-off
    * - port slacks, setup and hold: ``acq_*``, ``rel_*`` inputs
-     - +0.876, +0.227 ns
-     - +4.222, +0.144 ns
-     - +5.247, +0.059 ns
+     - +0.832, +0.234 ns
+     - +4.218, +0.146 ns
+     - +5.244, +0.060 ns
      - hand-off
    * - ``acq_ready``, ``rel_ready``
-     - +3.929, +1.712 ns
-     - +5.549, +0.869 ns
-     - +6.156, +0.505 ns
+     - +4.056, +1.879 ns
+     - +5.592, +0.987 ns
+     - +6.154, +0.603 ns
      - hand-off
    * - ``gnt_ready``
-     - +0.980, +0.575 ns
-     - +3.662, +0.347 ns
-     - +4.446, +0.205 ns
+     - +0.982, +0.582 ns
+     - +3.661, +0.348 ns
+     - +4.445, +0.205 ns
      - hand-off
    * - ``gnt_valid``, ``gnt_tag``
-     - +3.398, +1.626 ns
-     - +4.641, +0.810 ns
-     - +5.122, +0.479 ns
+     - +3.614, +1.559 ns
+     - +4.744, +0.825 ns
+     - +5.166, +0.504 ns
      - hand-off
    * - AHB-Lite inputs
-     - +4.211, +0.358 ns
-     - +7.477, +0.173 ns
-     - +8.643, +0.085 ns
+     - +4.201, +0.358 ns
+     - +7.474, +0.173 ns
+     - +8.641, +0.085 ns
      - hand-off
    * - AHB-Lite outputs
-     - +8.942, +0.835 ns
-     - +9.768, +0.361 ns
-     - +10.008, +0.201 ns
+     - +8.944, +0.836 ns
+     - +9.769, +0.361 ns
+     - +10.010, +0.201 ns
      - hand-off
    * - ``scan_in``, ``scan_out`` (``func``)
-     - +3.789, +0.255 ns
-     - +5.473, +0.202 ns
-     - +6.086, +0.122 ns
+     - +3.800, +0.266 ns
+     - +5.476, +0.206 ns
+     - +6.088, +0.125 ns
      - hand-off
 
 The insertion delays are measured from the clock pin with the SDC's
@@ -728,10 +728,10 @@ hand-off sessions, on the finish stage's parasitics, in the functional mode.
 The AHB-Lite inputs leave out ``htrans[0]`` and ``hwdata[31:2]``, which the
 block does not read. The sign-off figures come from its own extraction, so
 they differ slightly from the hand-off's. For example, the hand-off
-session at ss gives the worst setup slack of the block as +0.159 ns, while
-sign-off gives +0.154 ns.
+session at ss gives the worst setup slack of the block as +0.146 ns, while
+sign-off gives +0.140 ns.
 
-.. list-table:: Figures of release 1.3, other
+.. list-table:: Figures of release 1.4, other
    :header-rows: 1
 
    * - Figure
@@ -750,13 +750,13 @@ sign-off gives +0.154 ns.
      - ``VDD`` 47.7 mV, ``VSS`` 47.9 mV
      - 54 mV less the above
    * - clock-pin slew at tt
-     - 126.45 ps, no pin of 4922 over 150 ps
+     - 126.44 ps, no pin of 4922 over 150 ps
      - sign-off
    * - antenna
      - no net over the ratio
      - sign-off
    * - clock trunks off met3 and met4
-     - 5 exceptions on 5 of 398 nets: met1 and met2 stretches of 4.2 um away from any pin and of 5.6 and 6.7 um at a pin, and a 0.32 um met3 gap between the trunks into and out of a clock gate; met1 253.7 um and met2 247.0 um in all
+     - no exception on 398 nets; met1 182.3 um and met2 273.1 um in all, within 5 um of pin access; 6,215 trunk shapes on met3 and met4, none closer than 0.60 um to another net
      - ``clock_nets.txt``
    * - scan shift
      - 8 chains, 1,450 shifts, 6,678 bits compared, no mismatch
@@ -772,26 +772,19 @@ sign-off gives +0.154 ns.
 Open items
 ----------
 
-The sign-off run of release 1.3 passed. Of the project's own checks, the
-clock-net report failed and the others passed. The run and the own checks
-ended with these lines::
+The sign-off run of release 1.4 passed, and so did every one of the
+project's own checks. The run and the own checks ended with these lines::
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    clock_nets: FAIL 398 clock nets above the leaf level, clearance measured, 5 exceptions on 5 nets
-    own checks failed: clock-nets
+    clock_nets: PASS 398 clock nets above the leaf level, clearance measured, no exception
+    own checks passed: scan-shift four-state clock-nets clock-skew derate-check layout-selftest
 
-Setup and hold are met at every corner in both modes, with +0.154 ns of
+Setup and hold are met at every corner in both modes, with +0.140 ns of
 setup at ss and +0.085 ns of hold at ff as the smallest margins. The open
 items are these:
 
-- Five clock-net exceptions on five trunks (table Figures of release 1.3,
-  other): three met1 and met2 stretches longer than the 5 um of pin access or
-  away from any pin, and one 0.32 um met3 gap between two trunks, so the
-  double spacing of the trunks is not met everywhere. DRC holds the gap to
-  the layer's 0.3 um and passes.
 - Every figure that involves an SRAM is an estimate (section SRAM models).
 - The power misses glitch power, and the SRAM power is an estimate.
 - Capture in scan mode is not constrained (section Test).
-
-The own checks of clock insertion and skew (every corner), scan shift,
-four-state reset and derates (ss and ff) pass on release 1.3.
+- The ``lk_clk`` insertion delay at ss is 3.443 ns at most, within 57 ps of
+  the 3.5 ns limit.

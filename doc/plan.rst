@@ -419,8 +419,8 @@ plan compared each entry with each incoming request, whereas here each bank
 keeps the newest update of its set in the compare stage, and the window holds
 only 3 decided entries of 293 bits. We keep the design at the size that its
 function needs rather than grow the window. The retry guard's mark for each
-of the 512 waiter slots brought release 1.3 to 17,222 cells synthesized and
-24,227 as placed, with 6,110 antenna diodes and the taps aside.
+of the 512 waiter slots brought release 1.4 to 17,222 cells synthesized and
+24,227 as placed, with 6,123 antenna diodes and the taps aside.
 
 With acquires and releases offered together, the issue slots go to two
 acquires and then two releases. Since one operation issues in each cycle, the
@@ -639,7 +639,7 @@ The router keeps its copy of the blockages until its session ends, so each
 later routing step runs in a session of its own. A trunk that breaks the
 antenna ratio gets a diode beside its gate. If any trunk has a new diode, a
 router marker of the trunk pass other than one against a blockage, or a
-stretch off met3 and met4 that is longer than 4.5 um or touches none of its
+stretch off met3 and met4 that is longer than 5 um or touches none of its
 pins, every trunk is routed again as in the trunk pass, the diodes' pins with
 windows of their own. Those trunks alone, routed again beside the others held
 as fixed wiring, kept only the layer's spacing from them (a gap of 0.32 um in
@@ -676,7 +676,7 @@ Static IR drop must stay within 3% of 1.80 V (54 mV) on each rail, with each
 macro counted at 5 mW. Because the block is one flat level, the whole 3% is
 available to it. The ten macros take 50 mW, and the logic of about 22,000
 cells at 80 MHz adds an estimated 20 to 40 mW, fed from met5 pins on two
-edges. Sign-off of release 1.3 measured 124.7 mW at tt with the workload's
+edges. Sign-off of release 1.4 measured 124.7 mW at tt with the workload's
 activity (an estimate, with the SRAMs from their typical view) and a drop of
 0.348% on ``VDD``.
 

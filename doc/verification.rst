@@ -51,7 +51,7 @@ Testbench runs
      - random contended traffic, ``gnt_ready`` low 30% of cycles, ``ENABLE``
        toggling
 
-At release 1.3 (commit 9086596) all runs print BENCH PASS and
+At release 1.4 (commit b11cf21) all runs print BENCH PASS and
 ``requests_per_cycle`` is 1.0. With one release every 4 to 16 cycles among
 acquires the ports take one request in each of the measured cycles. Each
 uncontended acquire that the runs measure is granted 7 cycles after its
@@ -300,27 +300,25 @@ Results of the layout checks on run r07:
      - slow and fast
      - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
 
-On release 1.3 (run r37) the scan shift and four-state runs, the derate
-check and the clock insertion and skew check passed at all corners, and the
-clock-net report failed. The chains held 4,922 scan flops, 693 on each
-``lk_clk`` chain and 71 on chain 7, and 6,678 bits were compared without a
-mismatch. ``acq_ready`` was first high in ``lk_clk`` cycle 259. ``lk_clk``
-arrived at 3.089 to 3.454 ns at ss (skew 0.365 ns), 1.652 to 1.849 ns at tt
-and 1.104 to 1.262 ns at ff. The clock-net report measured 6,052 trunk shapes
-against 30,946 nearby shapes of other nets and listed 5 exceptions on 5 of
-398 trunk nets: met1 and met2 stretches of 4.2 um away from any pin and of
-5.6 and 6.7 um at a pin, and a 0.32 um met3 gap between the trunks into and
-out of the clock gate ``u_core.u_bank2.u_access_gate``, once from each
-side. No signal net came closer than 0.6 um to a trunk. The self-tests were
-not rerun on that database. ``make layout-selftest`` passed on the final
-database of run r28, the clearance self-test among them.
+On release 1.4 (run r43) every own check passed: the scan shift and
+four-state runs, the clock-net report, the clock insertion and skew check at
+all corners, the derate check and the layout self-tests on the same
+database. The chains held 4,922 scan flops, 693 on each ``lk_clk`` chain and
+71 on chain 7, and 6,678 bits were compared without a mismatch.
+``acq_ready`` was first high in ``lk_clk`` cycle 259. ``lk_clk`` arrived at
+3.110 to 3.443 ns at ss (skew 0.333 ns), 1.660 to 1.859 ns at tt and 1.112
+to 1.268 ns at ff. The clock-net report found no exception on the 398 trunk
+nets, and measured 6,215 trunk shapes against 31,226 nearby shapes of other
+nets with none closer than 0.60 um. Each of the five layout self-tests
+failed its check on the broken copy, the clearance self-test with a planted
+wire 0.45 um from a met4 trunk.
 
 Hand-off read-back
 ------------------
 
 ``make handoff`` reads each hand-off view back before it passes, with the
 tool an integrator would use (integration notes, section Views). The
-summary goes to ``readback.txt`` beside the views. On release 1.3 all 13
+summary goes to ``readback.txt`` beside the views. On release 1.4 all 13
 lines passed, among them::
 
     lock_manager.lef with sky130_fd_sc_hd.tlef   OpenROAD 26Q2  pass  macro lock_manager 2879.60 x 1800.64 um, 182 signal pins, ...
@@ -330,8 +328,8 @@ lines passed, among them::
     lock_manager.gds                             KLayout        pass  top cell lock_manager alone, 2879.60 x 1800.64 um, 538 cells, KLayout 0.30.12
     pin names                                                   pass  10 views name the same 182 signal pins
 
-The functional SDC's session at ss read a worst setup of +0.159 ns and a
-worst hold of +0.226 ns.
+The functional SDC's session at ss read a worst setup of +0.146 ns and a
+worst hold of +0.234 ns.
 
 ``make handoff-selftest`` links the views into a scratch folder, replaces
 one at a time with a broken copy, and passes only when the read-back fails

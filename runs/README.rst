@@ -441,3 +441,13 @@ sign-off run recorded.
      - 0 (DRC and router)
      - 5.086
      - not counted
+   * - release_1_4 (r43)
+     - b11cf21
+     - ``make signoff`` in a clean clone, SIGNOFF PASS; every own check passes, clock-net report with no exception on 398 nets
+     - +0.140
+     - 0
+     - +0.085
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.086
+     - 24,227 and 6,123 diodes

@@ -164,3 +164,4 @@ release 1.3's, and no ``make signoff`` of the commit has been run.
       SIGNOFF PARTIAL lock_manager (not signed off): 7 passed; not run: lock, design, bench, ...
 
 Next: ``make signoff`` of the commit in a clean clone, as the release run.
+That run is release 1.4 (run r43, ``release_1_4.rst``).

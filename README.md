@@ -6,60 +6,62 @@ it covers before its parity update, gets a grant when all of them are held,
 and releases them afterwards. Contending writers wait in first-in first-out
 chains per stripe. The block is closed on sky130hd at the long-life grade, at
 80 MHz (`lk_clk`), with an AHB-Lite register block on a 50 MHz fabric clock
-(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.3
-passes sign-off: its `make signoff` run (run r37) gives SIGNOFF PASS. One of
-the project's own checks fails, the clock-net report, with 5 exceptions on 5
-of 398 trunk nets, so the clock-trunk target is missed (see Release 1.3).
+(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.4
+is signed off: its `make signoff` run (run r43) gives SIGNOFF PASS, and every
+one of the project's own checks passes, the clock-net report with no
+exception among them.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows the routed block of release 1.3: SRAMs in grey, the lock
+The picture shows the routed block of release 1.4: SRAMs in grey, the lock
 core in blue, the banks' read registers in green, the waiter unit in orange,
 the register block in red and clock cells in black. It is drawn by
 `make picture-routed` from the final database.
 
 ## Targets and results
 
-Release 1.3 is `make signoff`, run as the single target in a clean clone of
-commit 9086596 with an empty build folder (run r37, `runs/release_1_3.rst`).
+Release 1.4 is `make signoff`, run as the single target in a clean clone of
+commit b11cf21 with an empty build folder (run r43, `runs/release_1_4.rst`).
 It built every stage to GDS, the hand-off views and their read-back, the
-whole sign-off run and the own checks in 130 minutes, and ended with
+whole sign-off run and the own checks in 81 minutes, and ended with
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    own checks failed: clock-nets
+    own checks passed: scan-shift four-state clock-nets clock-skew derate-check layout-selftest
 
-`signoff/pending` holds two rows of the project's own, the clock trunks and
-the cell count. SRAM timing rests on the kit's typical-only views, so every
-slack that involves a macro is an estimate.
+`signoff/pending` holds one row of the project's own, the cell count. SRAM
+timing rests on the kit's typical-only views, so every slack that involves a
+macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | met (+0.154 ns) | r37 sign-off |
-| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.449 ns at tt) | r37 sign-off |
-| Hold at every corner, both modes | slack at least 0 | met (worst +0.085 ns at ff) | r37 sign-off |
-| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r37 sign-off and CI |
-| Requests accepted per cycle, collision-free | 1.0 | 1.0, also with a lone release every 4 to 16 cycles | bench `workload`, r37 sign-off and CI |
-| Max transition on data | 1.0 ns | met (worst 0.501 ns at ss) | r37 sign-off |
-| Max capacitance | the cells' limits | met | r37 sign-off |
-| Clock-pin slew at tt (sign-off) | at most 150 ps | met (126.5 ps) | r37 sign-off |
-| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.190 ns at ss) | r37 sign-off |
-| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 3.089 to 3.454 ns at ss, at most 1.849 ns at tt and 1.262 ns at ff; `hclk` at most 1.211 ns at ss | r37, `make clock-skew` |
-| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.365 ns at ss, 0.197 ns at tt, 0.158 ns at ff; `hclk` 0.043 ns at most | r37, `make clock-skew` |
-| Clock trunks on met3 and met4, double width and spacing | no exception | missed: 5 exceptions on 5 of 398 nets (3 met1 and met2 stretches, one 0.32 um gap between two trunks); no signal net closer than 0.6 um to a trunk | r37, `make clock-nets` |
-| Static IR drop | within 3% per rail | 0.348% on VDD, 0.342% on VSS | r37 sign-off |
-| Power at tt, `workload` activity | (no target) | 124.7 mW (estimate, SRAMs from their typical view) | r37 sign-off |
-| Routing | clean | clean | r37 sign-off |
-| Antennas | clean | clean | r37 sign-off |
-| DRC, LVS | clean | clean | r37 sign-off |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2879.60 x 1800.64 um (5.185 mm2), 1.599:1, 45.0% at the floorplan | r37 and CI |
-| Cells as placed | about 36,000 | 24,227 cells and 6,110 antenna diodes, 38,083 taps aside (see Status) | r37 |
-| Scan | full scan, eight chains | 4,922 scan flops, 7 chains of 693 on `lk_clk` and 71 on `hclk`, shifted clean | r37, `make scan-shift` |
-| Coverage | 90% of lines and branches | 100% of 828 lines, 100% of 309 branches | r37 sign-off and CI |
-| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r37 sign-off and CI |
+| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | met (+0.140 ns) | r43 sign-off |
+| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.442 ns at tt) | r43 sign-off |
+| Hold at every corner, both modes | slack at least 0 | met (worst +0.085 ns at ff) | r43 sign-off |
+| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r43 sign-off and CI |
+| Requests accepted per cycle, collision-free | 1.0 | 1.0, also with a lone release every 4 to 16 cycles | bench `workload`, r43 sign-off and CI |
+| Max transition on data | 1.0 ns | met (worst 0.501 ns at ss) | r43 sign-off |
+| Max capacitance | the cells' limits | met | r43 sign-off |
+| Clock-pin slew at tt (sign-off) | at most 150 ps | met (126.4 ps) | r43 sign-off |
+| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.194 ns at ss) | r43 sign-off |
+| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 3.110 to 3.443 ns at ss, at most 1.859 ns at tt and 1.268 ns at ff; `hclk` at most 1.214 ns at ss | r43, `make clock-skew` |
+| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.333 ns at ss, 0.199 ns at tt, 0.156 ns at ff; `hclk` 0.045 ns at most | r43, `make clock-skew` |
+| Clock trunks on met3 and met4, double width and spacing | no exception | met: no exception on 398 nets, no other net's metal closer than 0.60 um to any of 6,215 trunk shapes | r43, `make clock-nets` |
+| Static IR drop | within 3% per rail | 0.348% on VDD, 0.342% on VSS | r43 sign-off |
+| Power at tt, `workload` activity | (no target) | 124.7 mW (estimate, SRAMs from their typical view) | r43 sign-off |
+| Routing | clean | clean | r43 sign-off |
+| Antennas | clean | clean | r43 sign-off |
+| DRC, LVS | clean | clean | r43 sign-off |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2879.60 x 1800.64 um (5.185 mm2), 1.599:1, 45.0% at the floorplan | r43 and CI |
+| Cells as placed | about 36,000 | 24,227 cells and 6,123 antenna diodes, 38,083 taps aside (see Status) | r43 |
+| Scan | full scan, eight chains | 4,922 scan flops, 7 chains of 693 on `lk_clk` and 71 on `hclk`, shifted clean | r43, `make scan-shift` |
+| Coverage | 90% of lines and branches | 100% of 828 lines, 100% of 309 branches | r43 sign-off and CI |
+| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r43 sign-off and CI |
 
-## Release 1.3
+## Release 1.4
 
-Closed at 1.3, against release 1.2 (run r27, `runs/release_1_2.rst`):
+Closed at 1.3 and 1.4, against release 1.2 (run r27, `runs/release_1_2.rst`).
+Release 1.3 (run r37, `runs/release_1_3.rst`) carried the first four items
+below, but its clock-net report failed, so it was not signed off.
 
 - A request that meets a full set now counts as waiting for room until it is
   granted, also while it waits in a chain, and the retry guard holds the
@@ -75,45 +77,22 @@ Closed at 1.3, against release 1.2 (run r27, `runs/release_1_2.rst`):
 - The clock-net report measures the clearance of every trunk shape on met3
   and met4 to the metal of any other net. Release 1.2's layout has 356
   signal wires and vias closer than 0.6 um to 79 trunks (run r28). The detail
-  stage now holds each trunk shape with a blockage one spacing wider, and no
-  signal net of release 1.3 comes closer than 0.6 um to a trunk.
+  stage holds each trunk shape with a blockage one spacing wider, and no
+  other net of release 1.4 comes closer than 0.6 um to a trunk.
+- The trunks leave met3 and met4 only at their pins. A pin window on met1
+  and met2 covers at most the middle 2 um of a long pin, and every two trunk
+  pins get separate windows. While a trunk has a new diode, a router marker
+  or a stretch off met3 and met4, the trunks stage routes every trunk again,
+  in up to four rounds. Release 1.3 (run r37) had 5 exceptions on 5 trunks,
+  met1 and met2 stretches and a 0.32 um gap between two trunks. In release
+  1.4 the rounds settled in the second, and the report has none.
 
-Open at 1.3, in `signoff/pending` with its figure and cause:
-
-- The clock trunks are not all on met3 and met4 at double spacing, so this
-  target is missed. The clock-net report lists 5 exceptions on 5 of 398
-  trunk nets. Three are met1 and met2 stretches that the trunk pass left on
-  this placement (4.2 um away from any pin, 5.6 and 6.7 um at a pin). The
-  other two are one met3 gap of 0.32 um between a clock gate's input trunk
-  and its output trunk, which the trunks stage left when it routed trunks
-  with new diodes again beside the held ones (runs r36 and r37).
-- The cell count, below the plan's 36,000 because the function needs no
-  more (see `doc/plan.rst`, section Sizes and margins).
-
-## Since release 1.3
-
-The flow on main has changed in the trunk stages since release 1.3 (commits
-207277a and aed14ba, record in `runs/r38_trunk_rounds.rst`). No `make
-signoff` of these commits has been run, so release 1.3 above stays the
-signed-off layout and its figures stand.
-
-- The trunk pass is a stage of its own after the route stage.
-- A pin window on met1 and met2 covers at most the middle 2 um of a long
-  pin, and every two trunk pins, also of one trunk, get separate windows.
-  This removes the three stretches of release 1.3.
-- The trunks stage no longer routes a few trunks again beside the others
-  held. While a trunk has a new diode, a router marker or a stretch off
-  met3 and met4, it routes every trunk again as in the trunk pass, in up to
-  four rounds, each a session of its own. This removes the 0.32 um gap.
-- On release 1.3's placement, run stage by stage by hand (runs r40 to r42),
-  the trunks stage settled in its second round, and the clock-net report on
-  the final database had 0 exceptions on 398 trunk nets and no other net's
-  metal within 0.60 um of a trunk. The layout self-tests, clock skew and
-  derate checks passed on it, and the sign-off groups routing, antenna,
-  slack (setup +0.140 ns at ss, hold +0.085 ns at ff), electrical, clocks,
-  LVS and DRC passed. This is a preview, not a release.
-- `make own-checks`, and with it `make signoff`, now also runs the layout
-  self-tests on the database that it checks.
+Open at 1.4, in `signoff/pending` with its figure and cause: the cell count,
+below the plan's 36,000 because the function needs no more (see
+`doc/plan.rst`, section Sizes and margins). The integration notes (section
+Open items) list the points that no target covers: SRAM figures are
+estimates, the power leaves out glitch power, and scan capture is not
+constrained.
 
 ## Status
 
@@ -121,7 +100,7 @@ signed-off layout and its figures stand.
   report, a review finding or a failing test, named in its commit message.
   Release 1.3 changed the retry guard, the issue turns, the window's depth
   check, the `acq_ready` cone and the slot lists' flags (commits 0dc2762 to
-  5b26c6e).
+  5b26c6e), and release 1.4 changed none.
 - The clock trees are the flow's own design (see `doc/plan.rst`, section
   Clock trees): a binary tree of inverters over branches and leaves, with a
   delay cell in front of each early leaf. The leaves are matched on global
