@@ -51,7 +51,7 @@ macro is an estimate.
 | Routing | clean | clean | r43 sign-off |
 | Antennas | clean | clean | r43 sign-off |
 | DRC, LVS | clean | clean | r43 sign-off |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2879.60 x 1800.64 um (5.185 mm2), 1.599:1, 45.0% at the floorplan | r43 and CI |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2879.60 x 1800.64 um (5.185 mm2), 1.599:1, 45.95% at the floorplan | r43, and CI's floorplan check |
 | Cells as placed | about 36,000 | 24,227 cells and 6,123 antenna diodes, 38,083 taps aside (see Status) | r43 |
 | Scan | full scan, eight chains | 4,922 scan flops, 7 chains of 693 on `lk_clk` and 71 on `hclk`, shifted clean | r43, `make scan-shift` |
 | Coverage | 90% of lines and branches | 100% of 828 lines, 100% of 309 branches | r43 sign-off and CI |
