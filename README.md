@@ -120,7 +120,7 @@ constrained.
   stops now and then with GRT-0183 (heap underflow during 3D maze routing)
   on a net that crosses an SRAM row. The stage then routes the block again in
   full and takes the repair up again, three attempts at most (runs r34 to
-  r36).
+  r36, and once in run r43).
 - The global router writes a congestion report into the working folder,
   under a file name made of `repair_design`'s option names, when an
   incremental route during the clock or route stage ends with overflow.
@@ -144,7 +144,7 @@ OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the window-depth check, the flow through global placement with its gates, the floorplan check, and `signoff --early` |
-| `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run` in both modes, then the own checks; hours |
+| `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run` in both modes, then the own checks; 81 minutes in run r43, 130 in run r37 on a slower machine |
 | `make own-checks` | scan shift and four-state simulations of the final netlist, the clock-net report, clock insertion and skew, the slow-corner derate, then the layout self-tests on the same database |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make model` | both Murphi models (not in CI) |
