@@ -8,10 +8,10 @@ LAYOUT_THREADS := 3
 LAYOUT_RUN = $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 export FLOW_DIR LAYOUT_DIR
 
-.PHONY: layout-checks clock-nets clock-skew derate-check
-.PHONY: layout-selftest clock-nets-selftest clock-nets-pin-selftest clock-nets-clearance-selftest clock-skew-selftest derate-selftest
+.PHONY: layout-checks clock-nets clock-skew clock-slew derate-check
+.PHONY: layout-selftest clock-nets-selftest clock-nets-pin-selftest clock-nets-clearance-selftest clock-skew-selftest clock-slew-selftest derate-selftest
 
-layout-checks: clock-nets clock-skew derate-check
+layout-checks: clock-nets clock-skew clock-slew derate-check
 
 clock-nets:
 	@mkdir -p $(LAYOUT_DIR)
@@ -26,6 +26,17 @@ clock-skew:
 	done; \
 	exit $$failed
 
+# One session per mode and corner
+clock-slew:
+	@mkdir -p $(LAYOUT_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in slow fast typical; do \
+			SLEW_MODE=$$mode SLEW_CORNER=$$corner $(LAYOUT_RUN) tests/clock_slew.tcl || failed=1; \
+		done; \
+	done; \
+	exit $$failed
+
 derate-check:
 	@failed=0; \
 	for corner in slow fast; do \
@@ -35,7 +46,7 @@ derate-check:
 
 # Self-tests on bad inputs
 
-layout-selftest: clock-nets-selftest clock-nets-pin-selftest clock-nets-clearance-selftest clock-skew-selftest derate-selftest
+layout-selftest: clock-nets-selftest clock-nets-pin-selftest clock-nets-clearance-selftest clock-skew-selftest clock-slew-selftest derate-selftest
 
 # The folder must exist before a recipe runs, because make writes a recipe's
 # $(file) output when it expands the recipe, ahead of the first line.
@@ -322,6 +333,42 @@ clock-skew-selftest: | $(LAYOUT_BAD)
 	else \
 		tail -5 $(LAYOUT_BAD)/clock_skew.delay_cell.log; \
 		echo "clock-skew-selftest: FAIL the delayed registers are not reported"; exit 1; \
+	fi
+
+# Busiest lk_clk leaf buffer swapped for the smallest clock buffer
+define layout_weak_leaf
+source flow/lib/stage.tcl
+read_db $(FLOW_DIR)/final.odb
+set block [ord::get_db_block]
+set most 0
+foreach net [flow::clock_nets_of [list [[$$block findBTerm lk_clk] getNet]]] {
+    set sinks [lmap iterm [$$net getITerms] { expr {[$$iterm isInputSignal] && [[$$iterm getMTerm] getSigType] eq "CLOCK" ? $$iterm : [continue]} }]
+    if {[llength $$sinks] > $$most} {
+        set most [llength $$sinks]
+        set leaf_sinks [lmap iterm $$sinks { string cat [[$$iterm getInst] getName] / [[$$iterm getMTerm] getName] }]
+        set leaf [lindex [lmap iterm [$$net getITerms] { expr {[$$iterm isOutputSignal] ? [$$iterm getInst] : [continue]} }] 0]
+    }
+}
+$$leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+set handle [open $(LAYOUT_BAD)/weak_sinks.txt w]
+puts $$handle [join $$leaf_sinks \n]
+close $$handle
+write_db $(LAYOUT_BAD)/weak_leaf.odb
+endef
+
+# The slow corner, where the weak leaf's edge is slowest
+clock-slew-selftest: | $(LAYOUT_BAD)
+	$(file > $(LAYOUT_BAD)/weak_leaf.tcl,$(layout_weak_leaf))
+	$(LAYOUT_RUN) $(LAYOUT_BAD)/weak_leaf.tcl
+	@if SLEW_CORNER=slow SLEW_DB=$(LAYOUT_BAD)/weak_leaf.odb SLEW_REPORT=$(LAYOUT_BAD)/clock_slew.weak_leaf.txt \
+		$(LAYOUT_RUN) tests/clock_slew.tcl > $(LAYOUT_BAD)/clock_slew.weak_leaf.log 2>&1; then \
+		echo "clock-slew-selftest: FAIL the check passed with a weak leaf buffer"; exit 1; \
+	fi
+	@if grep "FAIL .* clock pins over" $(LAYOUT_BAD)/clock_slew.weak_leaf.log | grep -qF -f $(LAYOUT_BAD)/weak_sinks.txt; then \
+		echo "clock-slew-selftest: PASS the check failed and names the weak leaf's registers"; \
+	else \
+		tail -5 $(LAYOUT_BAD)/clock_slew.weak_leaf.log; \
+		echo "clock-slew-selftest: FAIL the weak leaf's registers are not named"; exit 1; \
 	fi
 
 # SDC copy without aging

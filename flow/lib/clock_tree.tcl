@@ -53,11 +53,42 @@ proc tree::groups {items limit {span 0}} {
     return [concat [groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [groups [lrange $sorted $cut end] $limit $span]]
 }
 
+# Items (each a list of x, y and payload) in clusters, joined while any two
+# lie within span (um) of each other
+proc tree::clusters {items span} {
+    set reach [expr {$span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set clusters {}
+    foreach item $items {
+        lassign $item x y
+        set joined [list $item]
+        set others {}
+        foreach cluster $clusters {
+            set near 0
+            foreach member $cluster {
+                if {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y) <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                set joined [concat $joined $cluster]
+            } else {
+                lappend others $cluster
+            }
+        }
+        set clusters [linsert $others end $joined]
+    }
+    return $clusters
+}
+
 # A point outside every macro's halo. A point inside one goes to the side of
 # the halo that faces the spine. Run r14 moved such points to the nearest side
 # instead, which put a node above spine registers in the south strip, and its
 # clock crossed the SRAM row three times on the way to the register block.
-proc tree::outside_macros {x y} {
+# A leaf of a macro clock pin is the exception and goes to the side nearest
+# its point, so that it stays beside the pin. Sent to the spine side, the leaf
+# of a clk0 pin on the outer edge reached it around the macro, 410 um away.
+proc tree::outside_macros {x y {side spine}} {
     variable keep_outs
     variable spine
     if {![info exists keep_outs]} {
@@ -78,7 +109,12 @@ proc tree::outside_macros {x y} {
         if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
             continue
         }
-        if {($bottom + $top) / 2 < $spine} {
+        if {$side eq "nearest"} {
+            set gaps [list [list [expr {$x - $left}] x $left] [list [expr {$right - $x}] x $right] \
+                [list [expr {$y - $bottom}] y $bottom] [list [expr {$top - $y}] y $top]]
+            lassign [lindex [lsort -integer -index 0 $gaps] 0] gap axis edge
+            set $axis $edge
+        } elseif {($bottom + $top) / 2 < $spine} {
             set y $top
         } else {
             set y $bottom
@@ -89,10 +125,10 @@ proc tree::outside_macros {x y} {
 
 # A tree cell at a point, driving the given loads from a net of its own;
 # returns its input pin
-proc tree::place_cell {clock master x y loads} {
+proc tree::place_cell {clock master x y loads {side spine}} {
     variable count
     set block [ord::get_db_block]
-    lassign [outside_macros $x $y] x y
+    lassign [outside_macros $x $y $side] x y
     set name clock_${clock}_[incr count]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation $x $y
@@ -113,7 +149,13 @@ proc tree::drive {clock loads} {
     set ys [lmap load $loads { lindex [centre $load] 1 }]
     set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
     set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
-    return [place_cell $clock $buffer $x $y $loads]
+    set side spine
+    foreach load $loads {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set side nearest
+        }
+    }
+    return [place_cell $clock $buffer $x $y $loads $side]
 }
 
 # Binary tree over nodes (x, y, pin), split by count across the wider
@@ -239,13 +281,13 @@ proc tree::build {port leaf_limit leaf_span gated_span branch_limit branch_span}
     set root [place_cell $port $root_cell $x $y $pins]
     $root connect $net
 
-    # A gate joins the nearest driver two levels above the branches, since
-    # it stands in for an inverter and a branch. A gate with a buffer of its
-    # own joins four levels above them. On run r13's placement, a gate and
-    # its buffer took 0.93 ns where an inverter and a branch took 0.44, and
-    # the four stages below that level 0.97. Each of these drivers has an
-    # even number of inverters above it. Above the first level the candidate
-    # is the root, and above the root the pin's own net.
+    # A gate joins the level two above the branches, since it stands in for
+    # an inverter and a branch. A gate with a buffer of its own joins four
+    # levels above them. On run r13's placement, a gate and its buffer took
+    # 0.93 ns where an inverter and a branch took 0.44, and the four stages
+    # below that level 0.97. Above the first level the level is the root's,
+    # and above the root the gate takes the pin's own net.
+    set joined {}
     foreach pin $gates {
         set drop [expr {[dict get $buffered $pin] ? 4 : 2}]
         set level [expr {$bottom - $drop}]
@@ -253,18 +295,40 @@ proc tree::build {port leaf_limit leaf_span gated_span branch_limit branch_span}
             $pin connect $net
             continue
         }
+        dict lappend joined $level [concat [centre $pin] $pin]
+    }
+
+    # Each gate takes the level's nearest driver, and the gates of one driver
+    # hang, by group, from inverters of their own beside it, fed from the
+    # driver's input. On the driver's own net, gates from across the die
+    # loaded one trunk enough to give its far end an edge slower than the
+    # clock-net limit.
+    set gate_drivers 0
+    dict for {level items} $joined {
         if {$level == -1} {
             set candidates [list [list [$root getInst] $x $y]]
         } else {
             set candidates [dict get $drivers $level]
         }
-        lassign [centre $pin] gate_x gate_y
-        set nearest [lindex [lsort -real -index 0 [lmap candidate $candidates {
-            list [expr {abs([lindex $candidate 1] - $gate_x) + abs([lindex $candidate 2] - $gate_y)}] [lindex $candidate 0]
-        }]] 0 1]
-        $pin connect [[lindex [lmap iterm [$nearest getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+        set hung {}
+        foreach item $items {
+            lassign $item gate_x gate_y
+            set nearest [lindex [lsort -real -index 0 [lmap candidate $candidates {
+                list [expr {abs([lindex $candidate 1] - $gate_x) + abs([lindex $candidate 2] - $gate_y)}] $candidate
+            }]] 0 1]
+            dict lappend hung $nearest $item
+        }
+        dict for {candidate group_items} $hung {
+            lassign $candidate driver driver_x driver_y
+            set feed [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+            foreach group [clusters $group_items $gated_span] {
+                set input [place_cell $port $inverter $driver_x $driver_y [lmap item $group { lindex $item 2 }]]
+                $input connect $feed
+                incr gate_drivers
+            }
+        }
     }
-    puts "clock: $port has [llength $leaves] free leaves, [llength $branches] branches, [llength $gates] gates, $bottom inverter levels, $root_cell at the pin"
+    puts "clock: $port has [llength $leaves] free leaves, [llength $branches] branches, [llength $gates] gates on $gate_drivers inverters, $bottom inverter levels, $root_cell at the pin"
 }
 
 # Creates the inverters of a node's level and below, and notes each one
