@@ -10,8 +10,8 @@ given in the interface specification, and the inside of the block in the
 specification.
 
 Every figure that comes from a run of the flow is collected in the two
-tables of section Figures of release 1.4, and the pin tables are generated
-from the abstract of that release. Release 1.4 is signed off. Its ``make
+tables of section Figures of release 1.5, and the pin tables are generated
+from the abstract of that release. Release 1.5 is signed off. Its ``make
 signoff`` run gives SIGNOFF PASS, and every one of the project's own checks
 passes, the clock-net report with no exception among them. The items that
 remain open are listed in section Open items.
@@ -81,7 +81,7 @@ becomes 5.0 ns plus the late clock arrival at the reference register.
 We checked the conversion by timing. The read-back times the netlist with the
 hand-off SDC and SPEF in plain OpenSTA. The worst setup and hold slack of each
 port, for rising and falling data, must equal the slack that the project SDC
-gives in the hand-off session within 1 ps (table Figures of release 1.4,
+gives in the hand-off session within 1 ps (table Figures of release 1.5,
 other).
 
 Timing models
@@ -112,7 +112,7 @@ Three points matter when the models are used at chip level:
 - A model has one clock-to-output delay, the late one, which OpenSTA also
   uses for hold. Hold at a receiver of the block outputs must be checked
   with the netlist and SPEF, or against the output hold slacks in table
-  Figures of release 1.4 (timing).
+  Figures of release 1.5 (timing).
 - Time the models with propagated clocks. With ideal clocks OpenSTA takes
   the clock-tree delay inside the block out of the arcs of the model.
 
@@ -120,18 +120,18 @@ Placement and routing
 ---------------------
 
 The block is a rectangle with its origin at the lower left corner. Its
-outline is in table Figures of release 1.4 (other). The signal pins are on
+outline is in table Figures of release 1.5 (other). The signal pins are on
 met3 at the west and east edges (0.80 by 0.30 um) and on met2 at the south
 edge (0.14 by 0.485 um). The clock pins are larger, 2.00 by 0.60 um for
 ``lk_clk`` and 0.28 by 2.00 um for ``hclk``. The north edge has no pin. The
 tables below are generated from the hand-off abstract by
 ``doc/pin_table.py``::
 
-    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.4" --update doc/integration.rst
+    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.5" --update doc/integration.rst
 
 .. pin tables begin
 
-.. list-table:: Signal pins, from the abstract of release 1.4
+.. list-table:: Signal pins, from the abstract of release 1.5
    :header-rows: 1
 
    * - Side
@@ -295,7 +295,7 @@ tables below are generated from the hand-off abstract by
      - met2
      - x 1460.73
 
-.. list-table:: Supply pins, from the abstract of release 1.4
+.. list-table:: Supply pins, from the abstract of release 1.5
    :header-rows: 1
 
    * - Net
@@ -369,7 +369,7 @@ Clocks
 Each clock has a separate tree inside the block, which the flow builds and
 balances itself (specification, section Clock trees). The insertion delay from
 each clock pin to the registers and SRAM clock pins, at each corner, is in
-table Figures of release 1.4 (timing). The clock tree of the chip should bring
+table Figures of release 1.5 (timing). The clock tree of the chip should bring
 each clock to the block pin early by the insertion delay of the block, so that
 the registers of the block are clocked together with those of its neighbours.
 
@@ -488,7 +488,7 @@ cycle in every bank, for 256 ``lk_clk`` cycles. ``acq_ready`` and
 stages and the ready flops, both are first high in ``lk_clk`` cycle 259 after
 the reset pin rises (``acq_ready`` only with ``ENABLE`` set). The gate-level
 four-state simulation of each run measures this cycle for ``acq_ready`` (table
-Figures of release 1.4, other). With ``hresetn`` high, a ``CTRL`` value
+Figures of release 1.5, other). With ``hresetn`` high, a ``CTRL`` value
 written while the lock domain is in reset is in force when the clear ends. In
 scan mode both synchronizers are bypassed, and the tester drives the resets
 directly. The register logic then runs from the second ``hclk`` edge after
@@ -549,7 +549,7 @@ The IR drop is static, with each rail fed from its 130 met5 pin shapes as
 ideal sources. The limit of 3% of 1.8 V (54 mV) per rail holds for the sum of
 the drop in the chip up to the pins of the block and the drop inside the
 block. The chip grid may therefore drop at most 54 mV less the figure of the
-block at its pins (table Figures of release 1.4, other).
+block at its pins (table Figures of release 1.5, other).
 
 Grade
 -----
@@ -610,15 +610,15 @@ the 1.0 ns data limit (``[[timing.macro_pin]]`` in
 takes no pins (STA-0100). An integrator who reads the view of the kit
 unchanged will see those pins reported over their limit.
 
-Figures of release 1.4
+Figures of release 1.5
 ----------------------
 
-Release 1.4 is run r43, ``make signoff`` in a clean clone of commit
-b11cf21, which built every stage from synthesis on. All figures below come
+Release 1.5 is run r45, ``make signoff`` in a clean clone of commit
+7a71823, which built every stage from synthesis on. All figures below come
 from that run, namely its hand-off views and their read-back, its whole
 sign-off run and its own checks. Corners are ss, tt and ff in that order.
 
-.. list-table:: Figures of release 1.4, timing
+.. list-table:: Figures of release 1.5, timing
    :header-rows: 1
 
    * - Figure
@@ -627,99 +627,104 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - ff_n40C_1v95
      - Source
    * - ``lk_clk`` insertion, late (min, mean, max)
-     - 3.110, 3.319, 3.443 ns
-     - 1.660, 1.782, 1.859 ns
-     - 1.112, 1.218, 1.268 ns
+     - 2.887, 3.176, 3.283 ns
+     - 1.582, 1.713, 1.775 ns
+     - 1.089, 1.177, 1.220 ns
      - ``make clock-skew``
    * - ``lk_clk`` insertion, early (min, mean, max)
-     - 2.625, 2.801, 2.907 ns
-     - 1.502, 1.612, 1.682 ns
-     - 1.006, 1.102, 1.147 ns
+     - 2.440, 2.680, 2.770 ns
+     - 1.432, 1.550, 1.606 ns
+     - 0.985, 1.065, 1.104 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, late (min, mean, max)
-     - 1.190, 1.203, 1.214 ns
-     - 0.610, 0.634, 0.654 ns
-     - 0.406, 0.429, 0.447 ns
+     - 1.190, 1.204, 1.218 ns
+     - 0.613, 0.635, 0.655 ns
+     - 0.408, 0.430, 0.448 ns
      - ``make clock-skew``
    * - ``hclk`` insertion, early (min, mean, max)
-     - 1.011, 1.021, 1.031 ns
-     - 0.551, 0.574, 0.592 ns
-     - 0.368, 0.388, 0.405 ns
+     - 1.010, 1.022, 1.034 ns
+     - 0.555, 0.575, 0.592 ns
+     - 0.370, 0.389, 0.405 ns
      - ``make clock-skew``
    * - skew, late arrivals (``lk_clk``, ``hclk``)
-     - 0.333, 0.024 ns
-     - 0.199, 0.045 ns
-     - 0.156, 0.041 ns
+     - 0.396, 0.028 ns
+     - 0.193, 0.042 ns
+     - 0.132, 0.040 ns
      - ``make clock-skew``
    * - mean clock arrival, the budgets' origin (``lk_clk``, ``hclk``)
-     - 3.065, 1.112 ns
-     - 1.701, 0.604 ns
-     - 1.164, 0.409 ns
+     - 2.934, 1.114 ns
+     - 1.637, 0.605 ns
+     - 1.126, 0.409 ns
      - sign-off
    * - port registers' largest distance from the mean (``lk_clk``, ``hclk``)
-     - 0.194, 0.011 ns
-     - 0.104, 0.023 ns
-     - 0.064, 0.022 ns
+     - 0.228, 0.013 ns
+     - 0.118, 0.021 ns
+     - 0.078, 0.020 ns
      - sign-off
    * - setup, ``func`` (worst, endpoints missing)
-     - +0.140 ns, none
-     - +3.442 ns
-     - +4.155 ns
+     - +0.289 ns, none
+     - +3.512 ns
+     - +4.199 ns
      - sign-off
    * - hold and removal, ``func``
-     - +0.235 ns
-     - +0.173 ns
-     - +0.085 ns
+     - +0.052 ns
+     - +0.135 ns
+     - +0.073 ns
      - sign-off
    * - setup and hold, ``shift``
-     - +5.337, +0.255 ns
-     - +8.923, +0.173 ns
-     - +10.161, +0.085 ns
+     - +5.056, +0.052 ns
+     - +8.889, +0.135 ns
+     - +10.209, +0.073 ns
      - sign-off
    * - data transition over 1.0 ns, both modes (pins, worst)
-     - none, worst 0.501 ns
-     - none, worst 0.333 ns
-     - none, worst 0.236 ns
+     - none, worst 0.212 ns
+     - none, worst 0.127 ns
+     - none, worst 0.090 ns
      - sign-off
+   * - clock-net transition over 0.5 ns, both modes (pins, worst)
+     - none, worst 0.347 ns
+     - none, worst 0.212 ns
+     - none, worst 0.158 ns
+     - ``make clock-slew``
    * - capacitance over the cells' limits, both modes
      - none
      - none
      - none
      - sign-off
    * - port slacks, setup and hold: ``acq_*``, ``rel_*`` inputs
-     - +0.832, +0.234 ns
-     - +4.218, +0.146 ns
-     - +5.244, +0.060 ns
+     - +1.079, +0.058 ns
+     - +4.142, +0.178 ns
+     - +5.249, +0.048 ns
      - hand-off
    * - ``acq_ready``, ``rel_ready``
-     - +4.056, +1.879 ns
-     - +5.592, +0.987 ns
-     - +6.154, +0.603 ns
+     - +3.710, +1.925 ns
+     - +5.553, +0.883 ns
+     - +6.117, +0.568 ns
      - hand-off
    * - ``gnt_ready``
-     - +0.982, +0.582 ns
-     - +3.661, +0.348 ns
-     - +4.445, +0.205 ns
+     - +1.036, +0.457 ns
+     - +3.515, +0.404 ns
+     - +4.396, +0.209 ns
      - hand-off
    * - ``gnt_valid``, ``gnt_tag``
-     - +3.614, +1.559 ns
-     - +4.744, +0.825 ns
-     - +5.166, +0.504 ns
+     - +3.541, +1.774 ns
+     - +4.853, +0.797 ns
+     - +5.197, +0.518 ns
      - hand-off
    * - AHB-Lite inputs
-     - +4.201, +0.358 ns
-     - +7.474, +0.173 ns
-     - +8.641, +0.085 ns
+     - +4.255, +0.367 ns
+     - +7.486, +0.177 ns
+     - +8.606, +0.089 ns
      - hand-off
    * - AHB-Lite outputs
-     - +8.944, +0.836 ns
-     - +9.769, +0.361 ns
-     - +10.010, +0.201 ns
+     - +8.999, +0.847 ns
+     - +9.794, +0.369 ns
+     - +10.018, +0.205 ns
      - hand-off
    * - ``scan_in``, ``scan_out`` (``func``)
-     - +3.800, +0.266 ns
-     - +5.476, +0.206 ns
-     - +6.088, +0.125 ns
+     - +3.910, -0.089 ns
+     - +5.666, +0.152 ns
+     - +6.128, +0.058 ns
      - hand-off
 
 The insertion delays are measured from the clock pin with the SDC's
@@ -728,10 +733,12 @@ hand-off sessions, on the finish stage's parasitics, in the functional mode.
 The AHB-Lite inputs leave out ``htrans[0]`` and ``hwdata[31:2]``, which the
 block does not read. The sign-off figures come from its own extraction, so
 they differ slightly from the hand-off's. For example, the hand-off
-session at ss gives the worst setup slack of the block as +0.146 ns, while
-sign-off gives +0.140 ns.
+session at ss gives the worst setup slack of the block as +0.294 ns, while
+sign-off gives +0.289 ns. The hold of ``scan_in[4]`` differs more, -0.090 ns
+in the hand-off session at ss against +0.052 ns in sign-off (section Open
+items).
 
-.. list-table:: Figures of release 1.4, other
+.. list-table:: Figures of release 1.5, other
    :header-rows: 1
 
    * - Figure
@@ -744,19 +751,19 @@ sign-off gives +0.140 ns.
      - 124.7 mW, with the SRAMs from their typical view
      - sign-off
    * - static IR drop
-     - ``VDD`` 0.348% (6.27 mV) at the waiter link SRAM, ``VSS`` 0.342% (6.15 mV) at the waiter context SRAM
+     - ``VDD`` 0.348% (6.27 mV) at the waiter link SRAM, ``VSS`` 0.342% (6.16 mV) at the waiter context SRAM
      - sign-off
    * - drop left to the chip at the block's pins
-     - ``VDD`` 47.7 mV, ``VSS`` 47.9 mV
+     - ``VDD`` 47.7 mV, ``VSS`` 47.8 mV
      - 54 mV less the above
    * - clock-pin slew at tt
-     - 126.44 ps, no pin of 4922 over 150 ps
+     - 128.65 ps, no pin of 4922 over 150 ps
      - sign-off
    * - antenna
      - no net over the ratio
      - sign-off
    * - clock trunks off met3 and met4
-     - no exception on 398 nets; met1 182.3 um and met2 273.1 um in all, within 5 um of pin access; 6,215 trunk shapes on met3 and met4, none closer than 0.60 um to another net
+     - no exception on 403 nets; met1 205.7 um and met2 367.2 um in all, within 5 um of pin access; 7,227 trunk shapes on met3 and met4, none closer than 0.60 um to another net
      - ``clock_nets.txt``
    * - scan shift
      - 8 chains, 1,450 shifts, 6,678 bits compared, no mismatch
@@ -772,19 +779,23 @@ sign-off gives +0.140 ns.
 Open items
 ----------
 
-The sign-off run of release 1.4 passed, and so did every one of the
+The sign-off run of release 1.5 passed, and so did every one of the
 project's own checks. The run and the own checks ended with these lines::
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    clock_nets: PASS 398 clock nets above the leaf level, clearance measured, no exception
-    own checks passed: scan-shift four-state clock-nets clock-skew derate-check layout-selftest
+    clock_nets: PASS 403 clock nets above the leaf level, clearance measured, no exception
+    clock_slew func slow: PASS 6547 pins on 740 clock nets within 0.500 ns, worst 0.3469 ns at clock_lk_clk_464/A
+    own checks passed: scan-shift four-state clock-nets clock-skew clock-slew derate-check layout-selftest
 
-Setup and hold are met at every corner in both modes, with +0.140 ns of
-setup at ss and +0.085 ns of hold at ff as the smallest margins. The open
+Setup and hold are met at every corner in both modes, with +0.289 ns of
+setup at ss and +0.052 ns of hold at ss as the smallest margins. The open
 items are these:
 
 - Every figure that involves an SRAM is an estimate (section SRAM models).
 - The power misses glitch power, and the SRAM power is an estimate.
 - Capture in scan mode is not constrained (section Test).
-- The ``lk_clk`` insertion delay at ss is 3.443 ns at most, within 57 ps of
-  the 3.5 ns limit.
+- In the hand-off session at ss, the hold of ``scan_in[4]`` is -0.090 ns in
+  both modes, where sign-off gives +0.052 ns for the same port. The two
+  sessions take different reference registers for the port budgets, and the
+  difference was not traced. An integrator who times the block from the
+  hand-off views will see this miss.

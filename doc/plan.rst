@@ -420,7 +420,8 @@ keeps the newest update of its set in the compare stage, and the window holds
 only 3 decided entries of 293 bits. We keep the design at the size that its
 function needs rather than grow the window. The retry guard's mark for each
 of the 512 waiter slots brought release 1.4 to 17,222 cells synthesized and
-24,227 as placed, with 6,123 antenna diodes and the taps aside.
+24,227 as placed. Release 1.5 has 24,207 as placed, with 5,503 antenna
+diodes and the taps aside.
 
 With acquires and releases offered together, the issue slots go to two
 acquires and then two releases. Since one operation issues in each cycle, the
@@ -546,6 +547,16 @@ beside it and hangs from the level four above the branches, because the gate
 and its buffer take about as long as four inverter stages. Both positions have
 an even number of inverters above them.
 
+Each gate is given to the nearest inverter of its level, but it does not hang
+on that inverter's own net. The gates of one inverter are clustered (gates
+within 200 um of each other share a cluster), and each cluster gets a
+``clkinv_16`` of its own beside that inverter, fed from the inverter's input,
+so the gates keep the same inverters above them. The 13 gates of ``lk_clk``
+sit in the spine, by the register block and in the south strip, and 11 of them
+take the same level-2 inverter. Hung on its own net, they would make one trunk
+from the spine down to the south strip, whose loads see a 0.56 to 0.57 ns edge
+at ss, over the 0.5 ns clock-net limit.
+
 We use inverters because a ``clkinv_16`` takes about 0.15 ns less than a
 ``clkbuf_16`` at the same load at ss_100C_1v60, and the tree has ten stages
 from the pin to a register.
@@ -556,6 +567,14 @@ the halo that faces the spine, so that only the last wire into the south strip
 moved such cells to the nearest edge instead. A node above spine registers then
 landed in the south strip, and the clock of the register block crossed the
 SRAM row three times, through the 60 um channels.
+
+A leaf that drives an SRAM clock pin is the exception and goes to the nearest
+edge of the halo. Every ``clk0`` pin lies on the outer edge of its macro (on
+the side edge for the 512x32 macros), so its leaf sits in the outer strip or
+the channel beside the pin, and the branch above it takes the way round the
+macro on the trunk layers. A leaf on the spine side reaches its ``clk0`` pin
+round the macro, about 410 um away, and for bank 0, way 0 the pin then sees a
+0.69 ns edge at ss.
 
 After placement the script routes the block globally and matches delays at the
 leaves on those routes. Leaves with few registers, or with a short path from
@@ -676,7 +695,7 @@ Static IR drop must stay within 3% of 1.80 V (54 mV) on each rail, with each
 macro counted at 5 mW. Because the block is one flat level, the whole 3% is
 available to it. The ten macros take 50 mW, and the logic of about 22,000
 cells at 80 MHz adds an estimated 20 to 40 mW, fed from met5 pins on two
-edges. Sign-off of release 1.4 measured 124.7 mW at tt with the workload's
+edges. Sign-off of release 1.5 measured 124.7 mW at tt with the workload's
 activity (an estimate, with the SRAMs from their typical view) and a drop of
 0.348% on ``VDD``.
 

@@ -51,7 +51,7 @@ Testbench runs
      - random contended traffic, ``gnt_ready`` low 30% of cycles, ``ENABLE``
        toggling
 
-At release 1.4 (commit b11cf21) all runs print BENCH PASS and
+At release 1.5 (commit 7a71823) all runs print BENCH PASS and
 ``requests_per_cycle`` is 1.0. With one release every 4 to 16 cycles among
 acquires the ports take one request in each of the measured cycles. Each
 uncontended acquire that the runs measure is granted 7 cycles after its
@@ -155,10 +155,10 @@ refused all five::
 Layout checks
 -------------
 
-Three scripts check the routed block against the clock and derate targets that
+Four scripts check the routed block against the clock and derate targets that
 ``signoff`` does not measure. They read the database and the extracted SPEF
 files of the finish stage and do not build them, so a missing input fails the
-check. ``make layout-checks`` runs all three, and ``make layout-selftest``
+check. ``make layout-checks`` runs all four, and ``make layout-selftest``
 runs each of them on a bad input made from the same database. ``make
 own-checks``, and with it ``make signoff``, runs the self-tests after the
 checks.
@@ -192,6 +192,16 @@ netlist, and each clock net must have parasitics in the SPEF. Insertion delay
 is the late rise arrival, and skew is the spread of the late and of the early
 rise arrivals. The limits are 3.5 ns and 0.6 ns.
 
+``make clock-slew`` reads the slew at every pin of every clock net, from the
+clock ports through the tree cells and clock gates to the register and SRAM
+clock pins, antenna diodes included, in both modes at each corner, one
+session each. The limit is the clock-path limit that the SDC sets from the
+grade (0.5 ns). The check is needed because the timer reports no clock pin
+over that limit, and the electrical check of ``signoff`` passed a database
+whose ``clk0`` pin of bank 0, way 0 saw 0.69 ns at ss. Each clock net must
+have parasitics in the SPEF, and a pin without a slew fails the check. It
+writes every pin's slew, worst first, to ``clock_slew.MODE.CORNER.txt``.
+
 ``make derate-check`` times the arcs of the root buffers, the clock gates and
 all SRAM read ports (26 on run r07) with the derates of the SDC and again
 without them. At the slow corner the late ratio must be 1.05 x 1.08 = 1.134 on
@@ -206,7 +216,9 @@ With a wire of a new net planted 0.45 um beside a long ``lk_clk`` trunk
 segment on met4, it lists that trunk with a clearance exception naming the
 new net. The skew check names a register whose clock pin was disconnected. With the busiest
 ``lk_clk`` leaf buffer replaced by a delay cell, it reports the delayed
-registers as the latest sinks. The derate check, given an SDC copy whose grade
+registers as the latest sinks. The slew check, with the busiest ``lk_clk``
+leaf buffer replaced by a ``clkbuf_1``, fails and names that leaf's
+registers. The derate check, given an SDC copy whose grade
 leaves out aging, finds 1.05 where 1.134 is due.
 
 Gate-level simulations
@@ -300,25 +312,27 @@ Results of the layout checks on run r07:
      - slow and fast
      - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
 
-On release 1.4 (run r43) every own check passed: the scan shift and
+On release 1.5 (run r45) every own check passed: the scan shift and
 four-state runs, the clock-net report, the clock insertion and skew check at
-all corners, the derate check and the layout self-tests on the same
-database. The chains held 4,922 scan flops, 693 on each ``lk_clk`` chain and
+all corners, the clock-net slew check in both modes at all corners, the
+derate check and the layout self-tests on the same database. The chains held 4,922 scan flops, 693 on each ``lk_clk`` chain and
 71 on chain 7, and 6,678 bits were compared without a mismatch.
 ``acq_ready`` was first high in ``lk_clk`` cycle 259. ``lk_clk`` arrived at
-3.110 to 3.443 ns at ss (skew 0.333 ns), 1.660 to 1.859 ns at tt and 1.112
-to 1.268 ns at ff. The clock-net report found no exception on the 398 trunk
-nets, and measured 6,215 trunk shapes against 31,226 nearby shapes of other
-nets with none closer than 0.60 um. Each of the five layout self-tests
-failed its check on the broken copy, the clearance self-test with a planted
-wire 0.45 um from a met4 trunk.
+2.887 to 3.283 ns at ss (skew 0.396 ns), 1.582 to 1.775 ns at tt and 1.089
+to 1.220 ns at ff. The slowest edge on any of the 6,547 clock-net pins was
+0.347 ns at ss, 0.212 ns at tt and 0.158 ns at ff. The clock-net report found
+no exception on the 403 trunk nets, and measured 7,227 trunk shapes against
+36,334 nearby shapes of other nets with none closer than 0.60 um. Each of the
+six layout self-tests failed its check on the broken copy, the clearance
+self-test with a planted wire 0.45 um from a met4 trunk, and the slew
+self-test with 25 clock pins over 0.5 ns behind the weakened leaf.
 
 Hand-off read-back
 ------------------
 
 ``make handoff`` reads each hand-off view back before it passes, with the
 tool an integrator would use (integration notes, section Views). The
-summary goes to ``readback.txt`` beside the views. On release 1.4 all 13
+summary goes to ``readback.txt`` beside the views. On release 1.5 all 13
 lines passed, among them::
 
     lock_manager.lef with sky130_fd_sc_hd.tlef   OpenROAD 26Q2  pass  macro lock_manager 2879.60 x 1800.64 um, 182 signal pins, ...
@@ -328,8 +342,9 @@ lines passed, among them::
     lock_manager.gds                             KLayout        pass  top cell lock_manager alone, 2879.60 x 1800.64 um, 538 cells, KLayout 0.30.12
     pin names                                                   pass  10 views name the same 182 signal pins
 
-The functional SDC's session at ss read a worst setup of +0.146 ns and a
-worst hold of +0.234 ns.
+The functional SDC's session at ss read a worst setup of +0.294 ns and a
+worst hold of -0.090 ns, the hold of ``scan_in[4]``, which sign-off gives as
++0.052 ns (integration notes, section Open items).
 
 ``make handoff-selftest`` links the views into a scratch folder, replaces
 one at a time with a broken copy, and passes only when the read-back fails

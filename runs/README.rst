@@ -451,3 +451,23 @@ sign-off run recorded.
      - 0 (DRC and router); 0 antenna nets
      - 5.086
      - 24,227 and 6,123 diodes
+   * - r44_clock_slew
+     - 3c2348b (rebuilt to the finish stage), 7a71823 (clock stage)
+     - 3c2348b: 19 clock-net pins over 0.5 ns at ss, worst 0.694 ns; 7a71823's clock stage: worst 0.381 ns on the global-route estimate
+     - +0.146 (flow's view); +0.565 at the clock stage
+     - 0
+     - -0.024 (flow's view, aging on ff too)
+     - not read
+     - not run
+     - 5.086
+     - not counted
+   * - release_1_5 (r45)
+     - 7a71823
+     - ``make signoff`` in a clean clone, SIGNOFF PASS; every own check passes, no clock-net pin over 0.5 ns (worst 0.347 ns at ss), clock-net report with no exception on 403 nets
+     - +0.289
+     - 0
+     - +0.073 (+0.052 at ss)
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.086
+     - 24,207 and 5,503 diodes

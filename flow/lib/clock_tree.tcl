@@ -86,8 +86,8 @@ proc tree::clusters {items span} {
 # instead, which put a node above spine registers in the south strip, and its
 # clock crossed the SRAM row three times on the way to the register block.
 # A leaf of a macro clock pin is the exception and goes to the side nearest
-# its point, so that it stays beside the pin. Sent to the spine side, the leaf
-# of a clk0 pin on the outer edge reached it around the macro, 410 um away.
+# its point, so that it stays beside the pin. On the spine side, the leaf of a
+# clk0 pin on the outer edge would reach it round the macro, 410 um away.
 proc tree::outside_macros {x y {side spine}} {
     variable keep_outs
     variable spine
@@ -301,8 +301,8 @@ proc tree::build {port leaf_limit leaf_span gated_span branch_limit branch_span}
     # Each gate takes the level's nearest driver, and the gates of one driver
     # hang, by group, from inverters of their own beside it, fed from the
     # driver's input. On the driver's own net, gates from across the die
-    # loaded one trunk enough to give its far end an edge slower than the
-    # clock-net limit.
+    # would load one trunk enough to give its far end an edge slower than
+    # the clock-net limit.
     set gate_drivers 0
     dict for {level items} $joined {
         if {$level == -1} {
