@@ -60,7 +60,7 @@ depth-guard:
 	@echo "depth-guard: PASS depth 6 stops elaboration, 7 and 12 elaborate"
 
 # Project checks, each run whatever the others give
-OWN_CHECKS := scan-shift four-state clock-nets clock-skew clock-slew derate-check layout-selftest
+OWN_CHECKS := scan-shift four-state clock-nets clock-skew clock-slew derate-check layout-selftest handoff-selftest
 
 own-checks:
 	@failed=""; \

@@ -17,7 +17,7 @@ proc handoff::write_lines {path lines} {
     close $handle
 }
 
-# Port delays of a written SDC, as {line direction side delay pin port},
+# Port delays of a written SDC, as {line direction side delay pin port clock},
 # where pin is the reference pin or empty
 proc handoff::port_delays {lines} {
     set found {}
@@ -25,11 +25,11 @@ proc handoff::port_delays {lines} {
     foreach line $lines {
         if {[regexp {^set_(input|output)_delay } $line]} {
             set pin ""
-            if {![regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{[^\}]+\}\] -(min|max) -add_delay (?:-reference_pin \[get_pins \{([^\}]+)\}\] )?\[get_ports \{([^\}]+)\}\]$} \
-                    $line -> direction delay side pin port]} {
+            if {![regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay (?:-reference_pin \[get_pins \{([^\}]+)\}\] )?\[get_ports \{([^\}]+)\}\]$} \
+                    $line -> direction delay clock side pin port]} {
                 error "handoff: port delay in a form not handled: $line"
             }
-            lappend found [list $index $direction $side $delay $pin $port]
+            lappend found [list $index $direction $side $delay $pin $port $clock]
         }
         incr index
     }
@@ -84,15 +84,19 @@ proc handoff::pin_arrival {name side} {
 
 # The constraints as a file of their own: a port delay that counts from a
 # register's clock pin gets that pin's arrival at this corner added (inputs)
-# or taken off (outputs), so it counts from the clock port instead.
+# or taken off (outputs), so it counts from the clock port instead. The
+# header names each clock's register and its arrivals, which the read-back
+# holds to the register that the SDC's rule picks with this corner's SPEF.
 proc handoff::standalone_sdc {source target header} {
     set lines [read_lines $source]
     set resolved 0
+    set references {}
     foreach delay [port_delays $lines] {
-        lassign $delay index direction side value pin port
+        lassign $delay index direction side value pin port clock
         if {$pin eq ""} {
             continue
         }
+        dict set references $clock $pin 1
         set arrival [pin_arrival $pin $side]
         set number [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
         set line [lindex $lines $index]
@@ -105,6 +109,14 @@ proc handoff::standalone_sdc {source target header} {
         if {[string first -reference_pin $line] >= 0} {
             error "handoff: $target would keep a reference pin: $line"
         }
+    }
+    dict for {clock pins} $references {
+        if {[dict size $pins] != 1} {
+            error "handoff: $clock port delays count from [dict size $pins] registers"
+        }
+        set pin [lindex [dict keys $pins] 0]
+        lappend header [format "# %s port delays count from %s, whose clock arrives at %.4f ns early and %.4f ns late" \
+            $clock $pin [pin_arrival $pin min] [pin_arrival $pin max]]
     }
     set lines [linsert $lines [lsearch -glob $lines "current_design *"] {*}$header]
     write_lines $target $lines

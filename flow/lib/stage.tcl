@@ -45,7 +45,10 @@ proc flow::set_rc {} {
 }
 
 # Constraints of a mode, functional by default. A warning while they are
-# read (an object that matches nothing, say) stops the stage.
+# read (an object that matches nothing, say) stops the stage. Once the tree
+# is built, the SDC picks the register that its port delays count from out
+# of the clock arrivals of the moment, so a stage reads the constraints
+# again after the parasitics that it times with.
 proc flow::constrain {{mode func}} {
     variable warnings
     set warnings {}

@@ -62,8 +62,8 @@ foreach port $clock_ports {
 }
 
 # Port budgets now count from the placed tree's mean arrival.
-flow::constrain
 estimate_parasitics -placement
+flow::constrain
 # Setup is repaired here with a margin for what global routing later costs,
 # and again on the global routes in the route stage.
 set routing_margin 1.0
@@ -97,6 +97,7 @@ puts "clock: $fixed more tree cells fixed in place"
 
 global_connect
 estimate_parasitics -placement
+flow::constrain
 gate::constraints
 report_clock_skew > $report_dir/4_cts.skew.txt
 report_clock_latency > $report_dir/4_cts.latency.txt

@@ -18,6 +18,7 @@ foreach {role rc} {slow max fast min} {
 foreach role {slow fast} {
     read_spef -corner $role $report_dir/eco.$role.spef
 }
+flow::constrain
 flow::report_timing_summary eco_before
 
 set block [ord::get_db_block]
@@ -60,6 +61,7 @@ check_antennas -report_file $report_dir/eco.antenna.rpt
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
 estimate_parasitics -global_routing
+flow::constrain
 gate::constraints
 gate::supplies [list $power_net $ground_net]
 flow::report_timing_summary 5_eco

@@ -36,6 +36,7 @@ foreach {role rc} {slow max fast min typical nom} {
 foreach role {slow fast} {
     read_spef -corner $role $report_dir/final.$role.spef
 }
+flow::constrain
 flow::report_timing_summary final
 
 # The LEF paths of a streamed DEF count from its own folder, so every path

@@ -24,16 +24,21 @@ foreach macro $macros {
 read_db $build_dir/final.odb
 set_thread_count $threads
 
+# Parasitics ahead of the constraints, because the SDC picks the register
+# that its port delays count from out of the clock arrivals of the moment.
+set spef $report_dir/final.$role.spef
+read_spef $spef
 set ::clock_tree_built 1
 flow::constrain $mode
 
-# The model times its ports without the SDC's loads. A load changed once
-# the parasitics are in use is timed wrongly, so it goes in ahead of them.
+# The model times its ports without the SDC's loads. A load changed after
+# the session has timed is timed wrongly until the parasitics are read
+# again.
 if {$view eq "model"} {
     set_load 0 [all_inputs]
     set_load 0 [all_outputs]
+    read_spef $spef
 }
-read_spef $report_dir/final.$role.spef
 
 set handoff_dir $build_dir/handoff
 set work_dir $report_dir/handoff

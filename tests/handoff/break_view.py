@@ -2,6 +2,7 @@
 # Broken copies of hand-off views
 
 import argparse
+import re
 import sys
 
 
@@ -12,6 +13,18 @@ def break_sdc(arguments):
     with open(arguments.target, "w") as handle:
         handle.write(text + line)
     return f"an input delay on port {arguments.name}, which the block does not have"
+
+
+def break_reference(arguments):
+    with open(arguments.source) as handle:
+        text = handle.read()
+    header = re.compile(r"^(# lk_clk port delays count from )(\S+)(,)", re.MULTILINE)
+    found = header.search(text)
+    if not found:
+        sys.exit(f"break_view: {arguments.source} names no lk_clk register")
+    with open(arguments.target, "w") as handle:
+        handle.write(header.sub(lambda match: match.group(1) + arguments.name + match.group(3), text, count=1))
+    return f"lk_clk port delays said to count from {arguments.name}, not {found.group(2)}"
 
 
 def break_gds(arguments):
@@ -42,12 +55,12 @@ def break_liberty(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="write a broken copy of a hand-off view")
-    parser.add_argument("kind", choices=["sdc", "gds", "liberty"])
+    parser.add_argument("kind", choices=["sdc", "reference", "gds", "liberty"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--name", required=True, help="port, cell or pin that the fault names")
     arguments = parser.parse_args()
-    fault = {"sdc": break_sdc, "gds": break_gds, "liberty": break_liberty}[arguments.kind](arguments)
+    fault = {"sdc": break_sdc, "reference": break_reference, "gds": break_gds, "liberty": break_liberty}[arguments.kind](arguments)
     print(f"break_view: {arguments.target} has {fault}")
     return 0
 

@@ -9,7 +9,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SETUP = "flow/lock_manager/setup.tcl"
-KINDS = ("lef", "liberty", "netlist", "gds")
+KINDS = ("lef", "liberty", "netlist", "reference", "gds")
 
 # Warnings and errors that fail a view
 COMPLAINT = re.compile(r"^\s*(warning|error)\b|\[(warning|error)\b", re.IGNORECASE)
@@ -117,6 +117,14 @@ def main():
                     ["sta", "-no_init", "-no_splash", *threads, "-exit", os.path.join(HERE, "netlist.tcl")],
                     dict(common, HANDOFF_CORNER=role, HANDOFF_MODE=mode),
                     os.path.join(arguments.logs, f"netlist_{mode}_{role}.pins")))
+    if "reference" in kinds:
+        for role in roles:
+            for mode in arguments.modes.split(","):
+                checks.append(Check(
+                    f"reference_{mode}_{role}", f"{design}_{mode}_{corners[role]}.sdc reference registers",
+                    f"OpenROAD {version('openroad')}",
+                    ["openroad", "-no_init", "-no_splash", *threads, "-exit", os.path.join(HERE, "reference.tcl")],
+                    dict(common, HANDOFF_CORNER=role, HANDOFF_MODE=mode)))
     if "gds" in kinds:
         checks.append(Check(
             "gds", f"{design}.gds", "KLayout",
