@@ -48,7 +48,7 @@ proc flow::set_rc {} {
 # read (an object that matches nothing, say) stops the stage. Once the tree
 # is built, the SDC picks the register that its port delays count from out
 # of the clock arrivals of the moment, so a stage reads the constraints
-# again after the parasitics that it times with.
+# again after the parasitics that it reports with.
 proc flow::constrain {{mode func}} {
     variable warnings
     set warnings {}

@@ -43,6 +43,8 @@ namespace eval trunk {
     variable blockages {}
     variable held {}
     variable guards {}
+    variable strays {}
+    variable accesses {}
 }
 
 # Clock nets that drive a tree cell, as the clock-net report counts them
@@ -328,6 +330,10 @@ proc trunk::marked {report} {
 # trunk dipped into the window of another trunk's pin, and others along long
 # pins.
 proc trunk::stretched {nets length} {
+    variable strays
+    variable accesses
+    set strays {}
+    set accesses {}
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set limit [expr {$length * $dbu}]
     set result {}
@@ -414,14 +420,57 @@ proc trunk::stretched {nets length} {
                 }
             }
         }
+        set marked 0
         dict for {key total} $lengths {
             if {$total > $limit || ![dict exists $at_pin $key]} {
-                lappend result $net
-                break
+                set marked 1
             }
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [lindex $shapes $index] layers box via
+                if {[lindex $group $index] != $key} {
+                    continue
+                }
+                if {[dict exists $at_pin $key]} {
+                    lappend accesses $box
+                } elseif {!$via && [lindex $layers 0] in $::trunk_blocked_layers} {
+                    lappend strays [list [lindex $layers 0] {*}$box]
+                }
+            }
+        }
+        if {$marked} {
+            lappend result $net
         }
     }
     return $result
+}
+
+# Met1 and met2 blocked round stretches that an earlier route ran away from
+# any pin, given as {layer x0 y0 x1 y1}. The router ran one trunk of run r47
+# 1.5 um along met2 across another trunk's pin in every round, where it had
+# room on met3. Each blockage is grown by the given room (um) so that the
+# stretch cannot move a track aside, unless it would then come within the
+# spacing of a via stack that the last check found at a trunk pin.
+proc trunk::block_strays {boxes room} {
+    variable blockages
+    variable accesses
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set grow [expr {round($room * $dbu)}]
+    set clear [expr {round($::trunk_separation * $dbu)}]
+    foreach item [lsort -unique $boxes] {
+        lassign $item layer_name x0 y0 x1 y1
+        set grown [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+        foreach access $accesses {
+            lassign $access ax0 ay0 ax1 ay1
+            if {[touch $grown [list [expr {$ax0 - $clear}] [expr {$ay0 - $clear}] [expr {$ax1 + $clear}] [expr {$ay1 + $clear}]]]} {
+                set grown [list $x0 $y0 $x1 $y1]
+                break
+            }
+        }
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$grown]
+    }
+    puts "trunks: [llength [lsort -unique $boxes]] stretches away from pins blocked"
 }
 
 proc trunk::touch {a b} {
@@ -446,11 +495,14 @@ proc trunk::others {nets} {
 }
 
 # The trunks alone; then every net has its guides again
-proc trunk::route {drc_report} {
+proc trunk::route {drc_report {strays {}}} {
     set trunks [nets]
     take_guides
     give_guides $trunks
     block $trunks
+    if {[llength $strays]} {
+        block_strays $strays $::trunk_stray_room
+    }
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     unblock
     foreach net $trunks {

@@ -61,9 +61,13 @@ foreach port $clock_ports {
     tree::abut_delays $port $clock_delay_cells
 }
 
-# Port budgets now count from the placed tree's mean arrival.
-estimate_parasitics -placement
+# Port budgets now count from the placed tree's mean arrival. The repairs
+# here and in the route stage count them from the register that the SDC
+# picks ahead of the estimate. Picked on the estimate instead (run r47), the
+# route stage's repairs came out otherwise and left one SRAM address path
+# 0.19 ns short at ss once extracted.
 flow::constrain
+estimate_parasitics -placement
 # Setup is repaired here with a margin for what global routing later costs,
 # and again on the global routes in the route stage.
 set routing_margin 1.0
@@ -95,6 +99,7 @@ foreach net [flow::clock_nets] {
 }
 puts "clock: $fixed more tree cells fixed in place"
 
+# Reports from the register nearest the mean on the estimate
 global_connect
 estimate_parasitics -placement
 flow::constrain

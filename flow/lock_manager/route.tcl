@@ -13,7 +13,6 @@ foreach {layer adjustment} $route_adjustments {
 
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
-flow::constrain
 flow::report_timing_summary 5_global_route
 write_db $build_dir/5_global_route.odb
 
@@ -67,7 +66,6 @@ for {set round 1} {$round <= 3} {incr round} {
     # (EST-0104 at the next repair otherwise).
     estimate_parasitics -placement
     estimate_parasitics -global_routing
-    flow::constrain
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     puts [format "route: repair round %d, %d slew and capacitance misses, setup worst %.3f ns at ss" $round $misses $worst]
@@ -84,6 +82,7 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_placement
     global_route -end_incremental -congestion_iterations 50
 }
+# Summary from the register nearest the mean on the global routes
 global_connect
 check_placement -verbose
 estimate_parasitics -global_routing

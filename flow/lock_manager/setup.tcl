@@ -134,6 +134,9 @@ set trunk_window_least 0.2
 # met4 longer than this (um), or one that touches no pin of the trunk: the
 # 5 um of pin access that the clock-net report allows.
 set trunk_access_length 5.0
+# Room (um) round a stretch away from any pin that later routes of the
+# trunks stage keep clear on its layer
+set trunk_stray_room 0.5
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 50
 set routed_antenna_margin 10

@@ -18,8 +18,9 @@ source flow/lib/trunks.tcl
 # leaves nothing to mend ends the rounds.
 set round [expr {[info exists ::env(TRUNKS_ROUND)] ? $::env(TRUNKS_ROUND) : 1}]
 set settled $report_dir/5_trunks.settled
+set stray_file $report_dir/5_trunks.strays
 if {$round == 1} {
-    file delete $settled
+    file delete $settled $stray_file
 } elseif {[file exists $settled]} {
     set handle [open $settled]
     puts "trunks: settled in round [string trim [read $handle]], round $round not needed"
@@ -44,12 +45,32 @@ proc settle {file round} {
     close $handle
 }
 
-# Trunks that need routing again: a check of the wires as they are
+# Trunks that need routing again: a check of the wires as they are. The
+# stretches away from pins are kept for every later route of the stage.
 proc trunks_to_mend {trunks markers} {
     set marked [trunk::marked $markers]
     set stretched [trunk::stretched $trunks $::trunk_access_length]
     puts "trunks: [llength $marked] trunks with router markers, [llength $stretched] with stretches off the trunk layers"
+    set handle [open $::stray_file a]
+    foreach stray $trunk::strays {
+        puts $handle $stray
+    }
+    close $handle
     return [lsort -unique [concat $marked $stretched]]
+}
+
+proc read_strays {} {
+    set strays {}
+    if {[file exists $::stray_file]} {
+        set handle [open $::stray_file]
+        foreach line [split [string trim [read $handle]] \n] {
+            if {$line ne ""} {
+                lappend strays $line
+            }
+        }
+        close $handle
+    }
+    return $strays
 }
 
 set trunks [trunk::nets]
@@ -83,7 +104,7 @@ if {[llength $again]} {
         }
     }
     set markers $report_dir/5_trunks_$round.drc.rpt
-    trunk::route $markers
+    trunk::route $markers [read_strays]
     set left [check_antennas -report_file $report_dir/5_trunks.antenna.rpt]
     set again [trunks_to_mend $trunks $markers]
     if {$left == 0 && [llength $again] == 0} {
