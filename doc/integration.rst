@@ -10,8 +10,8 @@ given in the interface specification, and the inside of the block in the
 specification.
 
 Every figure that comes from a run of the flow is collected in the two
-tables of section Figures of release 1.5, and the pin tables are generated
-from the abstract of that release. Release 1.5 is signed off. Its ``make
+tables of section Figures of release 1.6, and the pin tables are generated
+from the abstract of that release. Release 1.6 is signed off. Its ``make
 signoff`` run gives SIGNOFF PASS, and every one of the project's own checks
 passes, the clock-net report with no exception among them. The items that
 remain open are listed in section Open items.
@@ -58,30 +58,41 @@ integrator would use, and any warning from that tool fails the view. The
 abstract is read with the technology LEF of the kit in OpenROAD. Each model is
 read in OpenSTA. The netlist is linked in OpenSTA against the cell and SRAM
 Liberty files of the kit, once for each mode and corner with that SDC and
-SPEF. The layout is opened in KLayout and must hold ``lock_manager`` as its
-only top cell. The views must also name the same signal pins, and the layout
-must have the outline of the abstract. ``make handoff-selftest`` shows that
-the read-back fails on an SDC that names a missing port, a layout with a
-second top cell and a model with an unclosed group.
+SPEF. Each SDC is read once more in OpenROAD with its SPEF, on the netlist
+linked to the kit's LEFs, where the register that its header names must be
+the one nearest the mean clock arrival (section Constraints). The layout is
+opened in KLayout and must hold ``lock_manager`` as its only top cell. The
+views must also name the same signal pins, and the layout must have the
+outline of the abstract. ``make handoff-selftest`` shows that the read-back
+fails on an SDC that names a missing port, an SDC whose header names a
+register away from the mean, a layout with a second top cell and a model
+with an unclosed group.
 
 Constraints
 ~~~~~~~~~~~
 
 The SDC files of the project count each port delay from the mean clock arrival
 at the registers of the block, through a reference pin that ``sdc.tcl`` of the
-sign-off picks at each corner. The hand-off SDC has no such reference and can
-be read without the sign-off installation. Each port delay is converted to a
-number that counts from the clock port, by adding the clock arrival at the
-reference pin at that corner (late for ``-max``, early for ``-min``) to an
-input delay and taking it off an output delay. This is why there is one SDC
-per mode and corner, and why the clocks must be propagated, as the SDC sets
-them. For example, at ss the ``-max`` delay of 5.0 ns on the west inputs
-becomes 5.0 ns plus the late clock arrival at the reference register.
+sign-off picks at each corner. It picks the register clock pin nearest the
+mean from the clock arrivals that the session has when the SDC is read, so
+every session of ours that reports timing reads its parasitics first. The
+hand-off sessions read the SPEF and then the SDC, and the flow's stages read
+the SDC again after the estimate or extraction of their summaries. The
+repairs of the clock and route stages are the exception (section Open
+items). The hand-off SDC has no such reference and can be read without the
+sign-off installation. Each port delay is converted to a number that counts from the clock port, by
+adding the clock arrival at the reference pin at that corner (late for
+``-max``, early for ``-min``) to an input delay and taking it off an output
+delay. This is why there is one SDC per mode and corner, and why the clocks
+must be propagated, as the SDC sets them. For example, at ss the ``-max``
+delay of 5.0 ns on the west inputs becomes 5.0 ns plus the late clock arrival
+at the reference register. The header of each hand-off SDC names that
+register for each clock, with its early and late arrival at the corner.
 
 We checked the conversion by timing. The read-back times the netlist with the
 hand-off SDC and SPEF in plain OpenSTA. The worst setup and hold slack of each
 port, for rising and falling data, must equal the slack that the project SDC
-gives in the hand-off session within 1 ps (table Figures of release 1.5,
+gives in the hand-off session within 1 ps (table Figures of release 1.6,
 other).
 
 Timing models
@@ -112,7 +123,7 @@ Three points matter when the models are used at chip level:
 - A model has one clock-to-output delay, the late one, which OpenSTA also
   uses for hold. Hold at a receiver of the block outputs must be checked
   with the netlist and SPEF, or against the output hold slacks in table
-  Figures of release 1.5 (timing).
+  Figures of release 1.6 (timing).
 - Time the models with propagated clocks. With ideal clocks OpenSTA takes
   the clock-tree delay inside the block out of the arcs of the model.
 
@@ -120,18 +131,18 @@ Placement and routing
 ---------------------
 
 The block is a rectangle with its origin at the lower left corner. Its
-outline is in table Figures of release 1.5 (other). The signal pins are on
+outline is in table Figures of release 1.6 (other). The signal pins are on
 met3 at the west and east edges (0.80 by 0.30 um) and on met2 at the south
 edge (0.14 by 0.485 um). The clock pins are larger, 2.00 by 0.60 um for
 ``lk_clk`` and 0.28 by 2.00 um for ``hclk``. The north edge has no pin. The
 tables below are generated from the hand-off abstract by
 ``doc/pin_table.py``::
 
-    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.5" --update doc/integration.rst
+    python3 doc/pin_table.py build/flow/lock_manager/handoff/lock_manager.lef --run "release 1.6" --update doc/integration.rst
 
 .. pin tables begin
 
-.. list-table:: Signal pins, from the abstract of release 1.5
+.. list-table:: Signal pins, from the abstract of release 1.6
    :header-rows: 1
 
    * - Side
@@ -295,7 +306,7 @@ tables below are generated from the hand-off abstract by
      - met2
      - x 1460.73
 
-.. list-table:: Supply pins, from the abstract of release 1.5
+.. list-table:: Supply pins, from the abstract of release 1.6
    :header-rows: 1
 
    * - Net
@@ -369,7 +380,7 @@ Clocks
 Each clock has a separate tree inside the block, which the flow builds and
 balances itself (specification, section Clock trees). The insertion delay from
 each clock pin to the registers and SRAM clock pins, at each corner, is in
-table Figures of release 1.5 (timing). The clock tree of the chip should bring
+table Figures of release 1.6 (timing). The clock tree of the chip should bring
 each clock to the block pin early by the insertion delay of the block, so that
 the registers of the block are clocked together with those of its neighbours.
 
@@ -488,7 +499,7 @@ cycle in every bank, for 256 ``lk_clk`` cycles. ``acq_ready`` and
 stages and the ready flops, both are first high in ``lk_clk`` cycle 259 after
 the reset pin rises (``acq_ready`` only with ``ENABLE`` set). The gate-level
 four-state simulation of each run measures this cycle for ``acq_ready`` (table
-Figures of release 1.5, other). With ``hresetn`` high, a ``CTRL`` value
+Figures of release 1.6, other). With ``hresetn`` high, a ``CTRL`` value
 written while the lock domain is in reset is in force when the clear ends. In
 scan mode both synchronizers are bypassed, and the tester drives the resets
 directly. The register logic then runs from the second ``hclk`` edge after
@@ -549,7 +560,7 @@ The IR drop is static, with each rail fed from its 130 met5 pin shapes as
 ideal sources. The limit of 3% of 1.8 V (54 mV) per rail holds for the sum of
 the drop in the chip up to the pins of the block and the drop inside the
 block. The chip grid may therefore drop at most 54 mV less the figure of the
-block at its pins (table Figures of release 1.5, other).
+block at its pins (table Figures of release 1.6, other).
 
 Grade
 -----
@@ -610,15 +621,15 @@ the 1.0 ns data limit (``[[timing.macro_pin]]`` in
 takes no pins (STA-0100). An integrator who reads the view of the kit
 unchanged will see those pins reported over their limit.
 
-Figures of release 1.5
+Figures of release 1.6
 ----------------------
 
-Release 1.5 is run r45, ``make signoff`` in a clean clone of commit
-7a71823, which built every stage from synthesis on. All figures below come
+Release 1.6 is run r48, ``make signoff`` in a clean clone of commit
+f2efb25, which built every stage from synthesis on. All figures below come
 from that run, namely its hand-off views and their read-back, its whole
 sign-off run and its own checks. Corners are ss, tt and ff in that order.
 
-.. list-table:: Figures of release 1.5, timing
+.. list-table:: Figures of release 1.6, timing
    :header-rows: 1
 
    * - Figure
@@ -692,39 +703,39 @@ sign-off run and its own checks. Corners are ss, tt and ff in that order.
      - none
      - sign-off
    * - port slacks, setup and hold: ``acq_*``, ``rel_*`` inputs
-     - +1.079, +0.058 ns
-     - +4.142, +0.178 ns
-     - +5.249, +0.048 ns
+     - +0.910, +0.200 ns
+     - +4.159, +0.163 ns
+     - +5.223, +0.072 ns
      - hand-off
    * - ``acq_ready``, ``rel_ready``
-     - +3.710, +1.925 ns
-     - +5.553, +0.883 ns
-     - +6.117, +0.568 ns
+     - +3.879, +1.783 ns
+     - +5.536, +0.898 ns
+     - +6.143, +0.545 ns
      - hand-off
    * - ``gnt_ready``
-     - +1.036, +0.457 ns
-     - +3.515, +0.404 ns
-     - +4.396, +0.209 ns
+     - +0.867, +0.599 ns
+     - +3.531, +0.389 ns
+     - +4.370, +0.233 ns
      - hand-off
    * - ``gnt_valid``, ``gnt_tag``
-     - +3.541, +1.774 ns
-     - +4.853, +0.797 ns
-     - +5.197, +0.518 ns
+     - +3.710, +1.632 ns
+     - +4.836, +0.813 ns
+     - +5.223, +0.495 ns
      - hand-off
    * - AHB-Lite inputs
-     - +4.255, +0.367 ns
+     - +4.254, +0.368 ns
      - +7.486, +0.177 ns
      - +8.606, +0.089 ns
      - hand-off
    * - AHB-Lite outputs
-     - +8.999, +0.847 ns
-     - +9.794, +0.369 ns
+     - +9.001, +0.846 ns
+     - +9.793, +0.369 ns
      - +10.018, +0.205 ns
      - hand-off
    * - ``scan_in``, ``scan_out`` (``func``)
-     - +3.910, -0.089 ns
-     - +5.666, +0.152 ns
-     - +6.128, +0.058 ns
+     - +4.079, +0.052 ns
+     - +5.649, +0.137 ns
+     - +6.154, +0.081 ns
      - hand-off
 
 The insertion delays are measured from the clock pin with the SDC's
@@ -734,11 +745,10 @@ The AHB-Lite inputs leave out ``htrans[0]`` and ``hwdata[31:2]``, which the
 block does not read. The sign-off figures come from its own extraction, so
 they differ slightly from the hand-off's. For example, the hand-off
 session at ss gives the worst setup slack of the block as +0.294 ns, while
-sign-off gives +0.289 ns. The hold of ``scan_in[4]`` differs more, -0.090 ns
-in the hand-off session at ss against +0.052 ns in sign-off (section Open
-items).
+sign-off gives +0.289 ns, and both give +0.052 ns for the hold of
+``scan_in[4]``.
 
-.. list-table:: Figures of release 1.5, other
+.. list-table:: Figures of release 1.6, other
    :header-rows: 1
 
    * - Figure
@@ -772,20 +782,21 @@ items).
      - ``lk_clk`` cycle 259
      - ``make four-state``
    * - hand-off read-back
-     - 13 of 13 pass, 722 port slacks per mode and corner equal to the
-       project SDC's within 0.1 ps
+     - 19 of 19 pass, 722 port slacks per mode and corner equal to the
+       project SDC's within 0.1 ps, every SDC's registers the nearest to the
+       mean arrival with its SPEF
      - ``readback.txt``
 
 Open items
 ----------
 
-The sign-off run of release 1.5 passed, and so did every one of the
+The sign-off run of release 1.6 passed, and so did every one of the
 project's own checks. The run and the own checks ended with these lines::
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     clock_nets: PASS 403 clock nets above the leaf level, clearance measured, no exception
     clock_slew func slow: PASS 6547 pins on 740 clock nets within 0.500 ns, worst 0.3469 ns at clock_lk_clk_464/A
-    own checks passed: scan-shift four-state clock-nets clock-skew clock-slew derate-check layout-selftest
+    own checks passed: scan-shift four-state clock-nets clock-skew clock-slew derate-check layout-selftest handoff-selftest
 
 Setup and hold are met at every corner in both modes, with +0.289 ns of
 setup at ss and +0.052 ns of hold at ss as the smallest margins. The open
@@ -794,8 +805,17 @@ items are these:
 - Every figure that involves an SRAM is an estimate (section SRAM models).
 - The power misses glitch power, and the SRAM power is an estimate.
 - Capture in scan mode is not constrained (section Test).
-- In the hand-off session at ss, the hold of ``scan_in[4]`` is -0.090 ns in
-  both modes, where sign-off gives +0.052 ns for the same port. The two
-  sessions take different reference registers for the port budgets, and the
-  difference was not traced. An integrator who times the block from the
-  hand-off views will see this miss.
+- The repairs of the clock and route stages count the port budgets from the
+  register that the SDC picks when the stage first reads it, ahead of the
+  wire estimate that the repairs use. At ss that register can lie up to
+  0.155 ns from the mean (run r46), so these repairs see port paths that
+  much off. With the pick moved after the estimates (run r47), the route
+  stage's repairs took another course and left the path from
+  ``u_waiter.wake_state[0]`` to an address pin of the waiter link SRAM
+  0.189 ns short of setup at ss in sign-off. The summaries of the stages,
+  the finish stage, the hand-off views and sign-off all count from the
+  register nearest the mean on their own parasitics.
+- The flow's own sessions load ss and ff together, and the SDC then picks
+  one register for both corners, the one whose worse offset is least. The
+  flow's view at ff can therefore differ a little from sign-off's, which
+  times one corner a session.

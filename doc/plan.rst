@@ -420,8 +420,8 @@ keeps the newest update of its set in the compare stage, and the window holds
 only 3 decided entries of 293 bits. We keep the design at the size that its
 function needs rather than grow the window. The retry guard's mark for each
 of the 512 waiter slots brought release 1.4 to 17,222 cells synthesized and
-24,227 as placed. Release 1.5 has 24,207 as placed, with 5,503 antenna
-diodes and the taps aside.
+24,227 as placed. Releases 1.5 and 1.6 have 24,207 as placed, with 5,503
+antenna diodes and the taps aside.
 
 With acquires and releases offered together, the issue slots go to two
 acquires and then two releases. Since one operation issues in each cycle, the
@@ -695,7 +695,7 @@ Static IR drop must stay within 3% of 1.80 V (54 mV) on each rail, with each
 macro counted at 5 mW. Because the block is one flat level, the whole 3% is
 available to it. The ten macros take 50 mW, and the logic of about 22,000
 cells at 80 MHz adds an estimated 20 to 40 mW, fed from met5 pins on two
-edges. Sign-off of release 1.5 measured 124.7 mW at tt with the workload's
+edges. Sign-off of release 1.6 measured 124.7 mW at tt with the workload's
 activity (an estimate, with the SRAMs from their typical view) and a drop of
 0.348% on ``VDD``.
 

@@ -51,7 +51,7 @@ Testbench runs
      - random contended traffic, ``gnt_ready`` low 30% of cycles, ``ENABLE``
        toggling
 
-At release 1.5 (commit 7a71823) all runs print BENCH PASS and
+At release 1.6 (commit f2efb25) all runs print BENCH PASS and
 ``requests_per_cycle`` is 1.0. With one release every 4 to 16 cycles among
 acquires the ports take one request in each of the measured cycles. Each
 uncontended acquire that the runs measure is granted 7 cycles after its
@@ -312,10 +312,11 @@ Results of the layout checks on run r07:
      - slow and fast
      - pass: 1.134 on cells and 1.188 on macros at ss, 1.050 and 1.100 at ff
 
-On release 1.5 (run r45) every own check passed: the scan shift and
+On release 1.6 (run r48) every own check passed: the scan shift and
 four-state runs, the clock-net report, the clock insertion and skew check at
 all corners, the clock-net slew check in both modes at all corners, the
-derate check and the layout self-tests on the same database. The chains held 4,922 scan flops, 693 on each ``lk_clk`` chain and
+derate check, and the layout and hand-off self-tests on the same database.
+The chains held 4,922 scan flops, 693 on each ``lk_clk`` chain and
 71 on chain 7, and 6,678 bits were compared without a mismatch.
 ``acq_ready`` was first high in ``lk_clk`` cycle 259. ``lk_clk`` arrived at
 2.887 to 3.283 ns at ss (skew 0.396 ns), 1.582 to 1.775 ns at tt and 1.089
@@ -332,27 +333,45 @@ Hand-off read-back
 
 ``make handoff`` reads each hand-off view back before it passes, with the
 tool an integrator would use (integration notes, section Views). The
-summary goes to ``readback.txt`` beside the views. On release 1.5 all 13
+summary goes to ``readback.txt`` beside the views. On release 1.6 all 19
 lines passed, among them::
 
     lock_manager.lef with sky130_fd_sc_hd.tlef   OpenROAD 26Q2  pass  macro lock_manager 2879.60 x 1800.64 um, 182 signal pins, ...
     lock_manager_ss_100C_1v60.lib                OpenSTA 3.1.0  pass  cell lock_manager with 182 signal pins
     lock_manager.v, lock_manager_func_ss_100C_1v60.sdc, lock_manager_ss_100C_1v60.spef
                                                  OpenSTA 3.1.0  pass  182 ports, clocks hclk and lk_clk; 722 port slacks equal to those of the project SDC (largest difference 0.0001 ns); ...
+    lock_manager_func_ss_100C_1v60.sdc reference registers
+                                                 OpenROAD 26Q2  pass  port delays count from the register nearest the mean arrival with this SPEF: lk_clk from u_core.u_waiter.g_list[3].u_list.length[5]$_DFF_PN0_/CLK (0.0000 ns from the mean); ...
     lock_manager.gds                             KLayout        pass  top cell lock_manager alone, 2879.60 x 1800.64 um, 538 cells, KLayout 0.30.12
     pin names                                                   pass  10 views name the same 182 signal pins
 
 The functional SDC's session at ss read a worst setup of +0.294 ns and a
-worst hold of -0.090 ns, the hold of ``scan_in[4]``, which sign-off gives as
-+0.052 ns (integration notes, section Open items).
+worst hold of +0.052 ns, the hold of ``scan_in[4]``, which sign-off also
+gives as +0.052 ns.
+
+The reference-register check reads each hand-off SDC and its SPEF in
+OpenROAD, on the delivered netlist linked to the kit's LEFs so that the
+SRAM clock pins stay out of the mean as they do on the layout. For each
+clock it takes the register that the SDC's header names and fails if that
+register lies more than 1 ps further from the mean arrival than the one
+that ``at_mean_arrival`` of ``sdc.tcl`` picks in the same session, or if
+its arrivals differ from the header's by more than 1 ps. On views of
+release 1.5's database written in the former order, the SDC ahead of the
+SPEF, with the header added (run r46), it failed at every corner, at ss
+with::
+
+    lk_clk port delays count from u_core.u_grant_queue.storage[0][5]$_DFFE_PP_/CLK, 0.1555 ns from the mean arrival of 2.9285 ns; the rule picks u_core.u_waiter.g_list[3].u_list.length[5]$_DFF_PN0_/CLK, 0.0000 ns from it
 
 ``make handoff-selftest`` links the views into a scratch folder, replaces
 one at a time with a broken copy, and passes only when the read-back fails
 on each and names the fault. The copies are an SDC with an input delay on a
-port the block does not have, a layout with a second top cell, and a model
-whose ``acq_ready`` group is never closed. On run r10 it printed::
+port the block does not have, an SDC whose header names
+``u_core.u_grant_queue.storage[0][5]`` as the ``lk_clk`` register at ss, a
+layout with a second top cell, and a model whose ``acq_ready`` group is
+never closed. On run r48 it printed::
 
-    lock_manager.v, lock_manager_func_ss_100C_1v60.sdc, lock_manager_ss_100C_1v60.spef: FAIL Warning 366: lock_manager_func_ss_100C_1v60.sdc line 591, port 'acq_bogus' not found. (1 warnings or errors, ...)
+    lock_manager.v, lock_manager_func_ss_100C_1v60.sdc, lock_manager_ss_100C_1v60.spef: FAIL Warning 366: lock_manager_func_ss_100C_1v60.sdc line 593, port 'acq_bogus' not found. (1 warnings or errors, ...)
+    lock_manager_func_ss_100C_1v60.sdc reference registers: FAIL lk_clk port delays count from u_core.u_grant_queue.storage[0][5]$_DFFE_PP_/CLK, 0.1555 ns from the mean arrival of 2.9285 ns; the rule picks u_core.u_waiter.g_list[3].u_list.length[5]$_DFF_PN0_/CLK, 0.0000 ns from it
     lock_manager.gds: FAIL 2 top cells (lock_manager, stray), not lock_manager alone
     lock_manager_ss_100C_1v60.lib: FAIL Error: 164 build/tests/handoff/bad/lock_manager_ss_100C_1v60.lib line 3900, syntax error (2 warnings or errors, ...)
-    handoff-selftest: PASS the read-back failed on a port that does not exist, a second top cell and a group left open
+    handoff-selftest: PASS the read-back failed on a port that does not exist, a reference register away from the mean, a second top cell and a group left open

@@ -471,3 +471,33 @@ sign-off run recorded.
      - 0 (DRC and router); 0 antenna nets
      - 5.086
      - 24,207 and 5,503 diodes
+   * - r46_port_reference
+     - 20845e5 (hand-off sessions on the final database of r45), scratch sessions of the former order
+     - hand-off views and read-back only; ``lk_clk`` budgets at ss had counted from a register 0.155 ns from the mean, hand-off hold at ss -0.090 ns before and +0.052 ns after
+     - +0.294 (hand-off view)
+     - 0
+     - +0.072 (+0.052 at ss, hand-off view)
+     - not run
+     - not run
+     - 5.086
+     - 24,207 and 5,503 diodes
+   * - r47_stage_reference
+     - 20845e5
+     - ``make signoff`` in a clean clone, stopped during sign-off's DRC; slack fails at ss, trunks stage unsettled, clock-net report with 1 exception
+     - -0.189
+     - -0.189
+     - +0.042 (flow's view)
+     - not read
+     - not run
+     - 5.086
+     - not counted
+   * - release_1_6 (r48)
+     - f2efb25
+     - ``make signoff`` in a clean clone, SIGNOFF PASS; every own check passes, the hand-off self-test among them; hand-off views count every port delay from the register nearest the mean with their SPEF (hold at ss +0.052 ns), final database equal to release 1.5's
+     - +0.289
+     - 0
+     - +0.073 (+0.052 at ss)
+     - 0
+     - 0 (DRC and router); 0 antenna nets
+     - 5.086
+     - 24,207 and 5,503 diodes

@@ -6,27 +6,27 @@ it covers before its parity update, gets a grant when all of them are held,
 and releases them afterwards. Contending writers wait in first-in first-out
 chains per stripe. The block is closed on sky130hd at the long-life grade, at
 80 MHz (`lk_clk`), with an AHB-Lite register block on a 50 MHz fabric clock
-(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.5
-is signed off: its `make signoff` run (run r45) gives SIGNOFF PASS, and every
+(`hclk`), eight 256x32 lookup SRAMs and two 512x32 waiter SRAMs. Release 1.6
+is signed off: its `make signoff` run (run r48) gives SIGNOFF PASS, and every
 one of the project's own checks passes, the clock-net report with no
 exception and the clock-net slew check with no pin over 0.5 ns among them.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows the routed block of release 1.5: SRAMs in grey, the lock
+The picture shows the routed block of release 1.6: SRAMs in grey, the lock
 core in blue, the banks' read registers in green, the waiter unit in orange,
 the register block in red and clock cells in black. It is drawn by
 `make picture-routed` from the final database.
 
 ## Targets and results
 
-Release 1.5 is `make signoff`, run as the single target in a clean clone of
-commit 7a71823 with an empty build folder (run r45, `runs/release_1_5.rst`).
+Release 1.6 is `make signoff`, run as the single target in a clean clone of
+commit f2efb25 with an empty build folder (run r48, `runs/release_1_6.rst`).
 It built every stage to GDS, the hand-off views and their read-back, the
-whole sign-off run and the own checks in 79 minutes, and ended with
+whole sign-off run and the own checks in 88 minutes, and ended with
 
     SIGNOFF PASS lock_manager: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    own checks passed: scan-shift four-state clock-nets clock-skew clock-slew derate-check layout-selftest
+    own checks passed: scan-shift four-state clock-nets clock-skew clock-slew derate-check layout-selftest handoff-selftest
 
 `signoff/pending` holds one row of the project's own, the cell count. SRAM
 timing rests on the kit's typical-only views, so every slack that involves a
@@ -34,31 +34,48 @@ macro is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | met (+0.289 ns) | r45 sign-off |
-| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.512 ns at tt) | r45 sign-off |
-| Hold at every corner, both modes | slack at least 0 | met (worst +0.052 ns at ss) | r45 sign-off |
-| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r45 sign-off and CI |
-| Requests accepted per cycle, collision-free | 1.0 | 1.0, also with a lone release every 4 to 16 cycles | bench `workload`, r45 sign-off and CI |
-| Max transition on data | 1.0 ns | met (worst 0.212 ns at ss) | r45 sign-off |
-| Max transition on clock nets | 0.5 ns | met (worst 0.347 ns at ss, every pin of every clock net, both modes) | r45, `make clock-slew` |
-| Max capacitance | the cells' limits | met | r45 sign-off |
-| Clock-pin slew at tt (sign-off) | at most 150 ps | met (128.7 ps) | r45 sign-off |
-| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.228 ns at ss) | r45 sign-off |
-| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 2.887 to 3.283 ns at ss, at most 1.775 ns at tt and 1.220 ns at ff; `hclk` at most 1.218 ns at ss | r45, `make clock-skew` |
-| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.396 ns at ss, 0.193 ns at tt, 0.132 ns at ff; `hclk` 0.042 ns at most | r45, `make clock-skew` |
-| Clock trunks on met3 and met4, double width and spacing | no exception | met: no exception on 403 nets, no other net's metal closer than 0.60 um to any of 7,227 trunk shapes | r45, `make clock-nets` |
-| Static IR drop | within 3% per rail | 0.348% on VDD, 0.342% on VSS | r45 sign-off |
-| Power at tt, `workload` activity | (no target) | 124.7 mW (estimate, SRAMs from their typical view) | r45 sign-off |
-| Routing | clean | clean | r45 sign-off |
-| Antennas | clean | clean | r45 sign-off |
-| DRC, LVS | clean | clean | r45 sign-off |
-| Outline | rectangle 1.6:1, 46% starting utilization | 2879.60 x 1800.64 um (5.185 mm2), 1.599:1, 45.95% at the floorplan | r45, and CI's floorplan check |
-| Cells as placed | about 36,000 | 24,207 cells and 5,503 antenna diodes, 38,083 taps aside (see Status) | r45 |
-| Scan | full scan, eight chains | 4,922 scan flops, 7 chains of 693 on `lk_clk` and 71 on `hclk`, shifted clean | r45, `make scan-shift` |
-| Coverage | 90% of lines and branches | 100% of 828 lines, 100% of 309 branches | r45 sign-off and CI |
-| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r45 sign-off and CI |
+| `lk_clk` setup at ss_100C_1v60, aging and OCV derated | slack at least 0 | met (+0.289 ns) | r48 sign-off |
+| Setup at tt and ff, and in shift mode | slack at least 0 | met (worst +3.512 ns at tt) | r48 sign-off |
+| Hold at every corner, both modes | slack at least 0 | met (worst +0.052 ns at ss) | r48 sign-off |
+| Uncontended acquire to grant | 7 cycles, every one | 7 to 7 cycles | bench, r48 sign-off and CI |
+| Requests accepted per cycle, collision-free | 1.0 | 1.0, also with a lone release every 4 to 16 cycles | bench `workload`, r48 sign-off and CI |
+| Max transition on data | 1.0 ns | met (worst 0.212 ns at ss) | r48 sign-off |
+| Max transition on clock nets | 0.5 ns | met (worst 0.347 ns at ss, every pin of every clock net, both modes) | r48, `make clock-slew` |
+| Max capacitance | the cells' limits | met | r48 sign-off |
+| Clock-pin slew at tt (sign-off) | at most 150 ps | met (128.7 ps) | r48 sign-off |
+| Port registers' clock arrival (sign-off) | within 0.5 ns of the mean | met (0.228 ns at ss) | r48 sign-off |
+| Clock insertion delay, every sink | at most 3.5 ns | met: `lk_clk` late arrival 2.887 to 3.283 ns at ss, at most 1.775 ns at tt and 1.220 ns at ff; `hclk` at most 1.218 ns at ss | r48, `make clock-skew` |
+| Clock skew, every sink | at most 0.6 ns | met: `lk_clk` 0.396 ns at ss, 0.193 ns at tt, 0.132 ns at ff; `hclk` 0.042 ns at most | r48, `make clock-skew` |
+| Clock trunks on met3 and met4, double width and spacing | no exception | met: no exception on 403 nets, no other net's metal closer than 0.60 um to any of 7,227 trunk shapes | r48, `make clock-nets` |
+| Static IR drop | within 3% per rail | 0.348% on VDD, 0.342% on VSS | r48 sign-off |
+| Power at tt, `workload` activity | (no target) | 124.7 mW (estimate, SRAMs from their typical view) | r48 sign-off |
+| Routing | clean | clean | r48 sign-off |
+| Antennas | clean | clean | r48 sign-off |
+| DRC, LVS | clean | clean | r48 sign-off |
+| Outline | rectangle 1.6:1, 46% starting utilization | 2879.60 x 1800.64 um (5.185 mm2), 1.599:1, 45.95% at the floorplan | r48, and CI's floorplan check |
+| Cells as placed | about 36,000 | 24,207 cells and 5,503 antenna diodes, 38,083 taps aside (see Status) | r48 |
+| Scan | full scan, eight chains | 4,922 scan flops, 7 chains of 693 on `lk_clk` and 71 on `hclk`, shifted clean | r48, `make scan-shift` |
+| Coverage | 90% of lines and branches | 100% of 828 lines, 100% of 309 branches | r48 sign-off and CI |
+| Mutants | the command's bars | 26 of 30, 18 of 20 in control (6 survivors, each argued) | r48 sign-off and CI |
 
-## Release 1.5
+## Release 1.6
+
+Closed at 1.6, against release 1.5 (run r45, `runs/release_1_5.rst`):
+
+- Every hand-off SDC now counts its port delays from the register nearest
+  the mean clock arrival with the SPEF of its own corner, as sign-off does.
+  The hand-off sessions had read the constraints ahead of the SPEF, so at ss
+  every `lk_clk` budget counted from a register 0.155 ns from the mean, and
+  the hold of `scan_in[4]` read -0.090 ns where sign-off gives +0.052 ns
+  (run r46, `runs/r46_port_reference.rst`). In release 1.6 the hand-off
+  hold at ss is +0.052 ns. The header of each SDC names its registers, and
+  the read-back fails when one is not the register that the SDC's rule picks
+  with that view's SPEF (`make handoff-selftest`, now one of the own checks).
+- The trunks stage blocks met1 and met2 round a trunk's stretch away from
+  any pin for its later rounds. In run r47 (`runs/r47_stage_reference.rst`)
+  one trunk took the same 1.5 um of met2 in all four rounds. Release 1.6's
+  trunks need no such blockage, and its final database is byte for byte that
+  of release 1.5.
 
 Closed at 1.5, against release 1.4 (run r43, `runs/release_1_4.rst`):
 
@@ -99,13 +116,16 @@ below, but its clock-net report failed, so it was not signed off.
   met1 and met2 stretches and a 0.32 um gap between two trunks. In release
   1.4 the rounds settled in the second, and the report has none.
 
-Open at 1.5, in `signoff/pending` with its figure and cause: the cell count,
+Open at 1.6, in `signoff/pending` with its figure and cause: the cell count,
 below the plan's 36,000 because the function needs no more (see
 `doc/plan.rst`, section Sizes and margins). The integration notes (section
 Open items) list the points that no target covers: SRAM figures are
 estimates, the power leaves out glitch power, and scan capture is not
-constrained. In the hand-off view at ss the hold of `scan_in[4]` is
--0.090 ns, where sign-off gives +0.052 ns for the same port.
+constrained. The repairs of the clock and route stages still count the port
+budgets from the register that the SDC picks ahead of their wire estimates.
+With the pick moved after the estimates (run r47), the route stage's
+repairs left one SRAM address path 0.189 ns short of setup at ss in
+sign-off, so that part of the mend was taken back.
 
 ## Status
 
@@ -113,7 +133,7 @@ constrained. In the hand-off view at ss the hold of `scan_in[4]` is
   report, a review finding or a failing test, named in its commit message.
   Release 1.3 changed the retry guard, the issue turns, the window's depth
   check, the `acq_ready` cone and the slot lists' flags (commits 0dc2762 to
-  5b26c6e), and releases 1.4 and 1.5 changed none.
+  5b26c6e), and releases 1.4 to 1.6 changed none.
 - The clock trees are the flow's own design (see `doc/plan.rst`, section
   Clock trees): a binary tree of inverters over branches and leaves, with a
   delay cell in front of each early leaf. The leaves are matched on global
@@ -163,8 +183,8 @@ OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the window-depth check, the flow through global placement with its gates, the floorplan check, and `signoff --early` |
-| `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run` in both modes, then the own checks; 79 minutes in run r45, 130 in run r37 on a slower machine |
-| `make own-checks` | scan shift and four-state simulations of the final netlist, the clock-net report, clock insertion and skew, clock-net slew, the slow-corner derate, then the layout self-tests on the same database |
+| `make signoff` | every stage to GDS and the hand-off views, the whole `signoff run` in both modes, then the own checks; 88 minutes in run r48, 130 in run r37 on a slower machine |
+| `make own-checks` | scan shift and four-state simulations of the final netlist, the clock-net report, clock insertion and skew, clock-net slew, the slow-corner derate, then the layout and hand-off self-tests on the same database |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make model` | both Murphi models (not in CI) |
 | `make flow-place`, `flow-route`, `flow-finish` | the flow up to that stage |
@@ -178,7 +198,8 @@ the hand-off views to `build/flow/lock_manager/handoff/` (or the `handoff`
 folder of any `FLOW_DIR=` holding a finished run): GDS, DEF, abstract LEF,
 the netlist with scan, SPEF and a Liberty timing model per corner, an SDC
 per mode and corner, and the clock-net report. It then reads each view back
-with OpenROAD, OpenSTA or KLayout and writes the result of each to
+with OpenROAD, OpenSTA or KLayout, checks the register that each SDC's port
+delays count from, and writes the result of each to
 `readback.txt` in the same folder. `doc/integration.rst` describes the views
 for a chip integrator.
 
