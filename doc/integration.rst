@@ -807,9 +807,10 @@ items are these:
 - Capture in scan mode is not constrained (section Test).
 - The repairs of the clock and route stages count the port budgets from the
   register that the SDC picks when the stage first reads it, ahead of the
-  wire estimate that the repairs use. At ss that register can lie up to
-  0.155 ns from the mean (run r46), so these repairs see port paths that
-  much off. With the pick moved after the estimates (run r47), the route
+  wire estimate that the repairs use, so these repairs see the port paths
+  shifted by that register's distance from the mean, which was not
+  measured in the stages. A pick made the same way on the final database
+  lay 0.155 ns from the mean at ss (run r46). With the pick moved after the estimates (run r47), the route
   stage's repairs took another course and left the path from
   ``u_waiter.wake_state[0]`` to an address pin of the waiter link SRAM
   0.189 ns short of setup at ss in sign-off. The summaries of the stages,

@@ -67,8 +67,10 @@ reported, and no further one fitted in the session. The repairs of the
 clock and route stages were therefore given back the register that the SDC
 picks ahead of their estimates, as in release 1.5, while their summaries,
 the finish stage and the hand-off keep the pick on the parasitics. The
-repairs then see the port budgets counted from a register up to 0.155 ns
-from the mean, which the integration notes list as an open item.
+repairs then count the port budgets from a register whose distance from
+the mean was not measured in the stages (the same pick on the final
+database lay 0.155 ns from it at ss, run r46), which the integration notes
+list as an open item.
 
 .. list-table::
    :header-rows: 1
